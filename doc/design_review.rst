@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again by reading it against the requirements. Each row below is a fault shown by a concrete case, the fix taken into the specification, and the test or run that covers it. Rows R1 to R12 come from the first review, S1 to S4 from the second, and D1 to D4 were found while the specification was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - One history read a cycle at c + floor(k/4) with a three-word window. Bunch 49 at k = +10 and bunch 50 at k = -5.3 read words 99 and 100 four reads apart, so taps for position 400 come from the neighbouring bunch.
+     - serious
+     - Sequential reads at a fixed lead, an 11-word four-lane window and a 32-to-1 select per tap.
+     - bench run ``history_window``
+   * - R2
+     - The position count restarted at each marker. Reads ahead cross the turn start before its marker, rows 510 and 511 of a 510-cycle turn are never written, and a swap at the marker mixes tables.
+     - serious
+     - Phase accumulator steered by the marker, predicted turn start, circular history buffer, swap at the lead turn start.
+     - bench runs ``turn_timing`` and ``table_swap``
+   * - R3
+     - The turn's fraction never reached the interpolator. At T = 2,038.07 samples the previous-turn sample is 1.93 or 2.07 samples off and a coherent line leaves a residual of 0.27 at 10 MHz.
+     - serious
+     - The offset k contains the residual T - 4Q (with the sign of S1).
+     - bench runs ``workload`` and ``fractional_turn``
+   * - R4
+     - The lane re-registered the top's reset in a scan flop, whose Q follows the chain in shift and resets the lane mid-shift.
+     - serious
+     - ``scp_reset_sync`` in the lane with a ``test_mode`` bypass. No flop that drives a reset net is on a chain.
+     - scan shift simulation and the floorplan and scan check (both open until chains are stitched)
+   * - R5
+     - A ring reset after the request entered the core's synchronizer cleared the held address and data, so the core wrote zeros to address 0. A core reset tore returned read data.
+     - serious
+     - Holding registers without reset, four-phase handshake, the outcome of a reset in each phase stated in the specification.
+     - bench runs ``ring_reset`` and ``core_reset``
+   * - R6
+     - The corrected trim wrapped its 15-bit field, so +15.5 plus a drift of +0.65 became -15.85.
+     - serious
+     - k saturates to -16 to just under +16 and sets the sticky CLIP bit.
+     - bench run ``trim_range``
+   * - R7
+     - A delay setting of 511 makes both ports of the delay store address one row in one cycle.
+     - minor
+     - Setting range 0 to 510. A write of 511 stores 510.
+     - bench run ``delay_range``
+   * - R8
+     - The bus band under the tables holds about 352 usable horizontal tracks for about 347 long wires beside the centre.
+     - serious
+     - Buses also on Metal5 over the tables, a strip of about 250 um.
+     - global route of the top at its first placement, congestion map in runs/
+   * - R9
+     - A top share of 0.3 ns on the converter ports left no row for the port buffers.
+     - serious
+     - A 15 um band of top rows under the lanes. Top 0.5 ns, lane 6.03 ns at its pins.
+     - flat timing of the converter paths (open), the top's electrical check
+   * - R10
+     - The lane was sized at 54% before the tree and repairs, which add 15 to 20%. The strip was shorter than a table plus its band.
+     - serious
+     - 54% is measured on the routed lane, and the strip is about 250 um.
+     - the floorplan check on each routed lane (open until routing)
+   * - R11
+     - The early SRAM clock alone leaves address hold at -0.13 ns (slow) and -0.03 ns (fast) before OCV.
+     - minor
+     - Hold buffers planned on about 40 inputs of each store and 75 of each table.
+     - sign-off hold at slow and fast on every SRAM input (open until the clock tree)
+   * - R12
+     - The top's TopMetal1 cannot run over the lanes, 77% of the die.
+     - minor
+     - TopMetal1 only over the strip, the south band and the channels. TopMetal2 alone over the lanes.
+     - sign-off IR drop of the top and the TM2.bR spacing check (open until GDS)
+   * - S1
+     - With T = 2,002, Q = 500 and k = +(T - 4Q) = +2, the lane selects n - 1998 instead of n - 2002, an error of 2(T - 4Q) that vanishes only when T is a multiple of four.
+     - serious
+     - k = trim - (T_last - 4Q) - drift.
+     - bench run ``fractional_turn`` with T not a multiple of four
+   * - S2
+     - At a steady T = 2,004 against a nominal 2,000, a drift term of (T - nominal) scaled by the bunch's place offsets bunch 249 by 4 samples, although a signal of period T repeats after T everywhere in the turn.
+     - serious
+     - The drift term is the change of T between the previous and the current turn, scaled by the bunch's place.
+     - bench run ``fractional_turn`` at a steady off-nominal T
+   * - S3
+     - T drifting across a multiple of four steps Q while running, so one word enters the window twice or is skipped.
+     - serious
+     - Q is loaded from the nominal length only while RUN is 0. k carries T - 4Q within its range, and T stays within 8 samples of nominal.
+     - bench run ``workload`` (T moves while Q is fixed)
+   * - S4
+     - A core reset ends at an arbitrary point of the turn. Every marker is then 800 samples from its prediction and is rejected forever, so bunch 0's coefficients are applied 100 slots away.
+     - serious
+     - An acquisition mode, entered at reset, while RUN is 0 and after four consecutive rejections, in which a marker sets the phase. DAC codes stay zero until three markers confirm it.
+     - bench runs ``turn_timing`` (phase jump) and ``core_reset``
+   * - D1
+     - A coefficient delay line clocked once per slot slips one cycle at the one-cycle slot that ends an odd turn, so the last bunch's taps and gate reach the equalizer a cycle late.
+     - serious
+     - The lane writes slot words into a small buffer at ``ctrl_slot`` and reads them with a delayed copy of ``ctrl_slot``.
+     - bench run ``turn_timing`` (510 and 511-cycle turns)
+   * - D2
+     - After a ring reset the ring's acknowledge synchronizer reads 0 while the core's acknowledge of the previous access is still 1. A new request then sees that stale acknowledge and completes without being performed.
+     - serious
+     - The node starts no access until its acknowledge synchronizer has been refilled after reset.
+     - bench run ``ring_reset``
+   * - D3
+     - A core reset after the core performed an access but before the ring saw its acknowledge clears the effect, while the ring side still waits.
+     - minor
+     - The core performs the access once more after reset, on the reset state. The ring sees one completion.
+     - bench run ``core_reset``
+   * - D4
+     - After reset the delay store's rows hold random contents, and a delay setting s reads rows that were never written for the first s + 10 cycles.
+     - minor
+     - Rows not written since the lane left reset read as code 0.
+     - bench run ``resets_together`` from a random start, gate-level runs from random memory contents
