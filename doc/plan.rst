@@ -151,7 +151,7 @@ RUN and the nominal length
 
 In every cycle in which CONTROL.RUN is 0, the tracker loads T, T_turn and T_last from 1024 * TN and Q = TN >>> 2 from TURN_NOMINAL, sets ACQUIRE with the confirmation and consecutive-rejection counts cleared, and ignores markers. Q is therefore constant while the block runs, and a change of Q can never break the history window's word sequence. The accumulator keeps running. When RUN is set, the first marker acquires the phase and three accepted markers later the output is enabled. The DAC codes are zero in ACQUIRE and CONFIRM.
 
-TN is 512 to 2,048 samples. The tracked T stays within 8 samples of TN and never exceeds 2,048, so a turn never has more than 512 cycles or 256 slots.
+TN is 512 to 2,048 samples. The tracked T stays within 8 samples of TN and never exceeds 2,048. A phase correction can still stretch one turn by up to 4 samples, so the turn position counts up to 511 and holds there, and a turn stretched past 512 cycles keeps slot 255 until the next turn start. Bunch numbers therefore stay within 0 to 255.
 
 Offset and drift
 ~~~~~~~~~~~~~~~~
@@ -270,7 +270,7 @@ Each clock domain has its own reset, asserted asynchronously and released throug
      - 16 ``core_clk`` cycles (136 ns, long enough for the ring side to see it)
      - Every core register returns to its reset value (RUN = 0, mode ACQUIRE, TN = 2048, DELAY = 0, A = 0, turn position 0, active table 0, counters and CLIP 0). DAC codes are 0 during reset and until the tracker locks again. The tables keep their contents. ADC samples and markers are ignored during reset.
    * - ``ring_rst_n``
-     - 4 ``ring_clk`` cycles (160 ns)
+     - 4 ``ring_clk`` cycles and at least 160 ns, long enough for the core to finish an access whose request had reached its synchronizer and to lower its acknowledge
      - The ring node's registers return to reset, ``ring_out_frame`` is 0 and arriving frames are dropped. RESULT and the held access registers keep their values. Core registers are unchanged.
 
 The outcome of a reset in each phase of a ring access:

@@ -1,0 +1,119 @@
+include = "signoff/scp_lane.limits.toml"
+design = "designs/scp_lane.json"
+
+[files]
+synth = "build/scp_lane/synth.v"
+odb = "build/scp_lane/final.odb"
+gds = "build/scp_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/scp_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/scp_lane_shift.sdc"]
+
+# Lane port budgets
+# The lane's side of the converter and north-edge budgets. In shift the same
+# shares are taken of the 40 ns period.
+[timing]
+max_fanout = 8
+
+[[timing.port]]
+name = "adc_sample"
+modes = ["func"]
+input_ns = [0.0, 6.03]
+
+[[timing.port]]
+name = "dac_code"
+modes = ["func"]
+output_ns = [0.0, 6.03]
+
+[[timing.port]]
+name = "adc_sample"
+modes = ["shift"]
+input_ns = [0.0, 26.5]
+
+[[timing.port]]
+name = "dac_code"
+modes = ["shift"]
+output_ns = [0.0, 26.5]
+
+[[timing.port]]
+name = "history_in"
+modes = ["func", "shift"]
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "difference_in"
+modes = ["func", "shift"]
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "coef_word"
+modes = ["func", "shift"]
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "ctrl_*"
+modes = ["func", "shift"]
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "lane_id"
+modes = ["func", "shift"]
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "history_out"
+modes = ["func", "shift"]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "difference_out"
+modes = ["func", "shift"]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "scan_in"
+modes = ["func", "shift"]
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["func", "shift"]
+output_pct = [0.0, 40.0]
+
+# Drive and load every other port, clocks and reset included
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Kit memories
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+# Coefficient table memory, which the bench reaches through the top's RTL
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and is released through the lane's scp_reset_sync"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops and stitches the chains to the scan ports after placement"
+
+[power]
+mode = "func"
+workload = "test=workload"
