@@ -1,0 +1,146 @@
+# SCP build
+
+LEVEL ?= scp_lane
+NUM_CORES ?= 8
+export TMPDIR = /tmp
+
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+
+# Inputs of each level
+scp_lane_rtl ?= $(sort $(wildcard rtl/lane/*.v)) $(sort $(wildcard rtl/kit/ihp/*.v))
+scp_lane_sdc ?= constraints/scp_lane_flow.sdc
+scp_top_rtl ?= $(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard rtl/kit/ihp/*.v))
+scp_top_sdc ?= constraints/scp_top_flow.sdc
+
+# Flow work area (ORFS WORK_HOME)
+WORK := $(CURDIR)/build/flow
+results = $(WORK)/results/ihp-sg13g2/$(1)/base
+STAMPS = $(WORK)/stamps/$(LEVEL)
+NETLIST_DIR ?= build/$(LEVEL)
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) \
+	VERILOG_FILES="$(abspath $($(LEVEL)_rtl))" SDC_FILE=$(abspath $($(LEVEL)_sdc)) \
+	FLOW_SDC=$(abspath $($(LEVEL)_sdc))
+OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+
+# Content hashes
+# A stage is redone when the content of its inputs changes, never for a file
+# date, because the checkout is laid anew while build/ is kept. Each hash
+# takes in the one before it, so a change reruns every later stage.
+hash = $(shell (echo $(1) $(2); cat $(2) /dev/null) | sha256sum | cut -c1-16)
+
+common_synth = flow/common/settings.mk
+common_floorplan = flow/common/tracks.tcl flow/common/rows.tcl flow/common/pins.tcl \
+	flow/common/scan.tcl flow/common/checks.tcl flow/common/check_floorplan_stage.tcl
+common_place = flow/common/repair.tcl flow/common/checks.tcl flow/common/check_place_stage.tcl
+common_report = flow/common/report.tcl flow/common/image.tcl
+
+define level_hashes
+$(1)_synth_hash := $$(call hash,$(2),$$($(1)_rtl) $$($(1)_sdc) $(common_synth) flow/$(1)/config.mk)
+$(1)_floorplan_hash := $$(call hash,$$($(1)_synth_hash),$(common_floorplan) $$(wildcard flow/$(1)/*.tcl))
+$(1)_place_hash := $$(call hash,$$($(1)_floorplan_hash),$(common_place))
+$(1)_report_hash := $$(call hash,$$($(1)_place_hash),$(common_report))
+$(1)_abstract_hash := $$(call hash,$$($(1)_place_hash),flow/common/abstract.tcl)
+endef
+$(eval $(call level_hashes,scp_lane,))
+$(eval $(call level_hashes,scp_top,$(scp_lane_abstract_hash)))
+
+STAGES = synth floorplan place report abstract
+stamp = $(STAMPS)/$(1).$($(LEVEL)_$(1)_hash)
+
+# Forget a stage and every stage after it
+define forget
+	@mkdir -p $(STAMPS)
+	@for stage in $(wordlist $(1),9,$(STAGES)); do rm -f $(STAMPS)/$$stage.*; done
+endef
+
+.PHONY: help kit synth floorplan place report abstract ci-flow check-floorplan check-floorplan-bad lane-abstract
+
+help:
+	@echo "make kit                           kit wrappers from the installed kits"
+	@echo "make synth|floorplan|place LEVEL=scp_lane|scp_top"
+	@echo "make ci-flow                       lane through placement, with the floorplan check"
+	@echo "make check-floorplan [LEVEL=...]   placed level against its floorplan and scan targets"
+
+kit:
+	tclsh scripts/map_kit.tcl
+
+# Synthesis
+synth: $(call stamp,synth)
+
+$(call stamp,synth): | $(if $(filter scp_top,$(LEVEL)),lane-abstract)
+	$(call forget,1)
+	@echo "== $(LEVEL): synthesis"
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	@mkdir -p $(NETLIST_DIR)
+	cp $(call results,$(LEVEL))/1_2_yosys.v $(NETLIST_DIR)/synth.v
+	@awk '/=== design hierarchy ===/ { cells = 0; buffers = 0 } \
+		$$NF ~ /^sg13g2_/ { cells += $$1; if ($$NF ~ /^sg13g2_buf_/) buffers += $$1 } \
+		END { printf "Logic cells %d, without %d ABC buffers\n", cells - buffers, buffers }' \
+		$(WORK)/reports/ihp-sg13g2/$(LEVEL)/base/synth_stat.txt | tee $(WORK)/reports/ihp-sg13g2/$(LEVEL)/base/synth_cells.txt
+	@touch $@
+
+lane-abstract:
+	$(MAKE) --no-print-directory abstract LEVEL=scp_lane
+
+# Floorplan, scan replacement and power grid
+floorplan: $(call stamp,floorplan)
+
+$(call stamp,floorplan): | $(call stamp,synth)
+	$(call forget,2)
+	@echo "== $(LEVEL): floorplan"
+	$(ORFS) do-floorplan
+	@touch $@
+
+# Global placement, repair and timing repair
+place: $(call stamp,place) $(call stamp,report)
+
+$(call stamp,place): | $(call stamp,floorplan)
+	$(call forget,3)
+	@echo "== $(LEVEL): placement"
+	$(ORFS) do-place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair_timing
+	@touch $@
+
+# Timing, utilization, congestion and a picture of the placed level
+report: $(call stamp,report)
+
+$(call stamp,report): | $(call stamp,place)
+	@echo "== $(LEVEL): placement report"
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl RUN_LOG_NAME_STEM=3_7_report
+	@touch $@
+
+# Lane abstract for the top, one corner a session
+abstract: $(call stamp,abstract)
+
+$(call stamp,abstract): | $(call stamp,place)
+	@echo "== $(LEVEL): abstract"
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=3_8_abstract_slow CORNERS=slow
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=3_8_abstract_fast CORNERS=fast
+	@touch $@
+
+# Continuous integration: the lane through placement, then its floorplan check
+ci-flow:
+	$(MAKE) --no-print-directory place LEVEL=scp_lane
+	$(MAKE) --no-print-directory check-floorplan-bad LEVEL=scp_lane
+	$(MAKE) --no-print-directory check-floorplan LEVEL=scp_lane
+
+CHECK = CHECK_LEVEL=$(LEVEL) CHECK_DB=$(call results,$(LEVEL))/3_6_place_repair_timing.odb \
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan:
+	$(CHECK)
+
+# The check must fail on a routing layer above the plan, and for that reason
+check-floorplan-bad: LEVEL = scp_lane
+check-floorplan-bad:
+	@mkdir -p $(WORK)
+	@echo "== check_floorplan on tests/cases/floorplan_wrong_layer.mk, expecting a failure"
+	@if CHECK_SETTINGS="flow/common/settings.mk flow/scp_lane/config.mk tests/cases/floorplan_wrong_layer.mk" \
+		$(CHECK) > $(WORK)/check_floorplan_bad.log 2>&1; then \
+		echo "check_floorplan passed a wrong routing layer"; exit 1; fi
+	@grep "^FAIL  layers .*TopMetal1" $(WORK)/check_floorplan_bad.log || \
+		{ echo "check_floorplan failed, but not on the routing layer"; exit 1; }
+	@echo "check_floorplan rejected the wrong routing layer, as it must"

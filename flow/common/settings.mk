@@ -1,0 +1,50 @@
+# Shared flow settings
+
+export PLATFORM = ihp-sg13g2
+export FLOW_COMMON := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_ROOT := $(abspath $(FLOW_COMMON)/../..)
+export LEVEL_DIR = $(PROJECT_ROOT)/flow/$(DESIGN_NAME)
+
+# Threads are pinned so that runs repeat
+export NUM_CORES ?= 8
+export OR_SEED = 1
+
+# SRAM views come from the PDK, since the platform holds only some 1P views
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS += $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS += $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS += $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS += $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS += $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+# Corners
+# Synthesis maps against the slow corner, where the 8.51 ns period is signed off.
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+# The RTL instantiates its own clock gates, so yosys clockgate is not run.
+# Units are synthesized apart, which placed the lane 11% smaller and 0.17 ns
+# faster than flat synthesis.
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_REPEATABLE_BUILD = 1
+
+# Floorplan
+export MAKE_TRACKS = $(FLOW_COMMON)/tracks.tcl
+export FASTROUTE_TCL = $(LEVEL_DIR)/setup.tcl
+export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
+export TAPCELL_TCL = $(FLOW_COMMON)/rows.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_COMMON)/check_floorplan_stage.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Placement
+# Timing-driven global placement stays off, since scan replacement needs that
+# on this kit.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100

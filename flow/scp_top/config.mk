@@ -1,0 +1,29 @@
+# Top level settings
+
+export DESIGN_NAME = scp_top
+export DESIGN_NICKNAME = scp_top
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/settings.mk
+
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.v)) \
+                        $(sort $(wildcard $(PROJECT_ROOT)/rtl/kit/ihp/*.v))
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/scp_top_flow.sdc
+
+# Lane abstract, from the lane's placed database
+LANE_VIEWS = $(WORK_HOME)/results/$(PLATFORM)/scp_lane/base
+export ADDITIONAL_LEFS += $(LANE_VIEWS)/scp_lane.lef
+export ADDITIONAL_SLOW_LIBS += $(LANE_VIEWS)/scp_lane_slow.lib
+export ADDITIONAL_FAST_LIBS += $(LANE_VIEWS)/scp_lane_fast.lib
+
+# Outline, derived from the lane's size
+export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/outline.tcl
+
+# Keep-out round lanes and tables (x and y, um); the band under the lanes
+# must keep three rows for the port buffers
+export MACRO_PLACE_HALO = 2 2
+
+# Placement
+# Routability-driven placement is off: the lanes block Metal1 to Metal5 over
+# most of the die, the placer's congestion estimate saturates and its cell
+# inflation diverged (GPL-0305). The report's global route shows the congestion.
+export PLACE_DENSITY = 0.60
+export GPL_ROUTABILITY_DRIVEN = 0
