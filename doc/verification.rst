@@ -1,0 +1,113 @@
+Verification
+============
+
+The block is verified at the ports of ``scp_top`` by a self-checking testbench (``tb/scp_tb.sv``) against a reference model (``model/scp_model.sv``). Both are written from *SCP specification* and *SCP interface*, not from the RTL. The model computes every DAC code bit-exactly from the ADC words, the turn markers and the register contents. The testbench compares all four lanes of ``dac_code`` with it in every cycle, from the first cycles of reset to the end of the run, so a run that passes has checked four codes a cycle, zero or not.
+
+Reference model
+---------------
+
+The model is a behavioural SystemVerilog module that sees the same ``core_clk``, ``core_rst_n``, ``adc_sample`` and ``turn_marker`` as the design. In each cycle it updates the turn tracker, forms the slot word for the data cycle 16 cycles ahead, and computes the interpolator, difference, equalizer and gate of the current data cycle. It keeps the codes of the last 1,024 data cycles, so that the testbench can ask which code any delay setting puts on ``dac_code`` in a given cycle. The interpolator coefficients are built from the general formula for ``INTERP_TAPS`` taps. At m = 0 they are 0, 1024, 0, 0 and at m = 512 they are -65, 576, 576, -65.
+
+Register accesses reach the model through two functions, ``reg_write`` and ``reg_read``, which the testbench calls when it knows that the core has performed the access. The ring node itself is not modelled. The testbench checks its frames directly.
+
+Where the specification leaves a detail open, the model takes the reading below. A design that differs there can still be correct, but it will fail the bench, so raise the point before you change either side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Detail
+     - Reading in the model
+   * - Nominal length in the clamp of T
+     - The value loaded while RUN was 0, the same as for T and Q, because a TURN_NOMINAL write while RUN is 1 is used only from the next cycle in which RUN is 0.
+   * - RUN for a marker
+     - RUN in the cycle of the marker's effect (m + 2). The bench never sets or clears RUN within a few cycles of a marker.
+   * - Marker acceptance and MISSING_COUNT
+     - A marker counts as accepted in the update that applies its effect. An acquiring marker also counts.
+   * - Turn position at acquisition
+     - Unchanged. It restarts at the next lead turn start. The output is gated until LOCKED, so this cannot be seen at the ports.
+   * - Consecutive rejections after a return to ACQUIRE
+     - Cleared when the mode becomes CONFIRM. The bench never rejects a marker in LOCKED before one has been accepted there.
+   * - A frame that is arriving when the node leaves ring reset
+     - Dropped as a whole. A frame whose header the node did not see must not be acted on, so a partial frame fails the run.
+   * - Minimum length of ``ring_rst_n``
+     - 4 ring cycles, with the refill of the acknowledge synchronizer, clear the handshake only while they outlast the core side's reaction of up to four core cycles. With ``ring_clk`` at 2.3 ns or less, a request still in the core's synchronizer is acknowledged after the ring side has started the next access, which then completes without being performed (at 1.1 ns it is performed with the old data). The fast sweeps therefore use 5.3 ns, and the stale acknowledge of D2 cannot be reached there.
+
+Crossing timing
+---------------
+
+A ring access reaches the core in a cycle that the testbench cannot know. Each configuration change is therefore made where the exact cycle cannot be seen at the ports, and it is applied to the model when the access completes:
+
+- RUN is set while the markers are held off, so the tracker stays in ACQUIRE until the first marker that follows.
+- A swap while RUN is 0 is polled through STATUS until both the design and the model have swapped.
+- Registers that the tracker changes are read, and swaps requested, only where no lead turn start or marker effect falls within the access.
+- Across a DELAY write each code may come from the old or the new setting, until 12 cycles after the access completes.
+- A standby-table write that meets a swap is resolved by reading the table back before the bunch is read in that turn.
+
+Runs
+----
+
+Each run is one entry of the bench's plusargs list, and ``+period_ns`` sets the ``core_clk`` period. A run starts with both resets high and asserts them once the reset synchronizers have filled. Held low from time 0, they would give no edge to flops on gated clocks, whose asynchronous reset then never acts in a two-state simulation. A run passes when its last line is ``BENCH PASS``. A mismatch prints ``BENCH FAIL`` with the cycle, the lane, the expected code and the code seen, and a run stops after 20 failures. Every run has a watchdog of 3 ms of simulated time. Every run uses the ``core_clk`` period it is given. Tables are loaded with ``ring_clk`` at about 7 ns, which the handshake allows. The ``registers`` run keeps the nominal 40 ns throughout, and the three reset runs change to it once their tables are loaded. A table is loaded for every bunch that a turn of TN + 8 samples reaches, because such a turn ends on a one-cycle slot of the next bunch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 24
+
+   * - Run
+     - What it does
+     - Findings covered
+   * - ``workload``
+     - T = 2,038.07 samples with markers rounded to cycles, five coherent lines plus noise, a full table of random taps, trims and gates. After lock and four settling turns, every code of a six-turn window is compared, then a turn of zero input and an impulse measure the latency at delay setting 0. Prints ``FIGURE samples_per_cycle``, ``FIGURE latency_cycles`` and the window as ``power_from_ns`` and ``power_to_ns``.
+     - R3, S3
+   * - ``history_window``
+     - T = 1,021.37 samples, white noise, unit equalizer. Neighbouring bunches alternate between offsets of +10, -5.3, +8, -4, +14.6, -15.4, 0 and +4 samples (bunches 49 and 50 as in R1), and markers alternately 2 cycles early and late make the drift carry k across a multiple of four samples within a turn.
+     - R1
+   * - ``turn_timing``
+     - T = 2,042 samples (turns of 510 and 511 cycles, a one-cycle last slot) with markers 3 cycles long. A missing marker, an early marker 100 cycles ahead, and a marker phase jump of 803 samples, after which the tracker must reject four markers, acquire, keep the output at zero through CONFIRM and lock again. REJECT_COUNT, MISSING_COUNT, STATUS and CLEAR are read through the ring.
+     - R2, S4, D1
+   * - ``fractional_turn``
+     - T = 2,002.6 samples against a nominal 2,001 (T - 4Q = 2.6), four coherent lines up to about 10 MHz, unit equalizer. Besides the bit-exact comparison, the rms of the DAC codes over three converged turns must stay below 2% of the input rms.
+     - R3, S1, S2
+   * - ``ring_reset``
+     - ``ring_rst_n`` at 4 ring cycles, first alone in locked traffic, then started at 44 points 10 ns apart across a TABLE_CMD or SCRATCH write and across a read at 40 ns. The two sweeps are repeated at 40 points 5.8 ns apart with ``ring_clk`` at 5.3 ns. Each write is performed once or lost, never twice and never with cleared data, and CONTROL and the data path are untouched. After each reset an access is sent in the first ring cycle.
+     - R5, D2 (in part)
+   * - ``core_reset``
+     - ``core_rst_n`` at 16 cycles, first alone in locked traffic, then started at 44 points 10 ns apart across a write and a read. TABLE_ADDR shows that no access ran twice. A read returns the value from before the reset or the reset value. DAC codes must stay zero until the tracker locks again from table 0.
+     - R5, S4, D3
+   * - ``trim_range``
+     - Trims at +16 - 2^-10 and -16 samples with markers jittered by a cycle, so that T - 4Q changes sign. The clipped offsets are compared bit-exactly, STATUS.CLIP must be 0 before, 1 after, and 0 after CLEAR.
+     - R6
+   * - ``delay_range``
+     - Delay settings 0, 510, a write of 511 (reads 510), 0, 257, 3 and 509 in traffic. Across each change every code must come from the old or the new setting.
+     - R7
+   * - ``table_swap``
+     - Two tables with different words in every bunch. A swap requested mid-turn, a second request while one is pending, and eight TABLE_CMD writes stepped toward the lead turn start until some land in each table.
+     - R2
+   * - ``registers``
+     - Reset values, read and write of every register, limits of TURN_NOMINAL and DELAY, read-only and unmapped addresses, TABLE_CMD values, a write and a read sent back to back, frames for other nodes, a four-word frame and the status bits passed through, all at 40 ns.
+     - none
+   * - ``resets_together``
+     - Traffic with no reset, then both resets together at their minimum lengths during a write. Normal operation with delay 510, then both resets again in traffic, after which rows of the delay store from before the reset must read as zero.
+     - R5, D4
+   * - ``saturation``
+     - Full-scale random input and half-sample trims, so that the difference saturates at both ends. Taps of nearly plus and minus 2 saturate the DAC code at both ends, and a quarter of the bunches are gated.
+     - none
+
+R4, R8 to R12 are not properties of the ports, and the checks named in *Design review* cover them. Each run prints what the model saw (turn lengths, acquisitions, swaps, clips, saturations), and a run fails when the case it exists for did not occur.
+
+Running the bench
+-----------------
+
+The sign-off command builds the bench with Verilator and runs every entry:
+
+.. code-block:: text
+
+   signoff run signoff/scp_top.toml --only design,bench
+
+To run one entry by hand, build with ``verilator --binary --timing --timescale 1ns/1ps``, the files of ``designs/scp_top.json`` and simulation models of the kit cells that ``rtl/kit/ihp`` instantiates. The SRAM models of the PDK need ``-DFUNCTIONAL``. Then run, for example:
+
+.. code-block:: text
+
+   obj_dir/Vscp_tb +test=turn_timing +seed=3 +period_ns=8.51
+
+``+seed`` changes the signal, the table contents and the idle ring words. All twelve runs take about 3 s together on the RTL.
