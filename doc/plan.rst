@@ -197,7 +197,7 @@ Each word is read Q - 12 cycles after it was written, so any Q from 13 to 523 is
 Interpolator
 ------------
 
-The interpolator forms x̂, the previous turn's value at the current sample's place, with ``INTERP_TAPS`` = N Lagrange taps (4 in this build, 2 to 6 allowed). For sample n = 4c + j with bunch offset k (from the slot word of data cycle c):
+The interpolator forms x̂, the previous turn's value at the current sample's place, with ``INTERP_TAPS`` = N Lagrange taps (3 in this build, 2 to 6 allowed, see *Size*). For sample n = 4c + j with bunch offset k (from the slot word of data cycle c):
 
 .. code-block:: text
 
@@ -217,7 +217,7 @@ The taps of lane j come from the window by a 32-to-1 select each (35 places over
    K_i = sign(D_i) * floor(65536 / |D_i| + 1/2)
    h_i = (P_i * K_i) >>> 16
 
-For N = 4 the tap places are -1, 0, 1, 2 and K = -10923, 32768, -32768, 10923. At m = 0 the coefficients are exactly 0, 1024, 0, 0. The interpolated value and the difference are
+For N = 3 the tap places are -1, 0, 1 and K = 32768, -65536, 32768, and for N = 4 they are -1, 0, 1, 2 and K = -10923, 32768, -32768, 10923. At m = 0 the coefficients are exactly 0, 1024, 0 (and 0, 1024, 0, 0). The interpolated value and the difference are
 
 .. code-block:: text
 
@@ -368,28 +368,33 @@ All timing is taken at the slow corner (1.08 V, 125 C) with 0.26 ns setup and 50
 Size
 ----
 
+The plan's estimates were 16,000 cells a lane at 4 taps and 13,000 for the top's own logic. The first synthesis (run ``synth-01`` in runs/) counted logic cells without ABC's buffers:
+
 .. list-table::
    :header-rows: 1
 
-   * - Unit
-     - Cells (estimate)
-   * - Lane: interpolator, 4 taps
-     - 7,000
-   * - Lane: history window and tap select
-     - 2,700
-   * - Lane: equalizer and gate
-     - 4,500
-   * - Lane: stores' control, converter registers, subtractor, coefficient buffer
-     - 1,800
-   * - Top: turn tracker
-     - 3,500
-   * - Top: table control, trim correction, broadcast
-     - 2,000
-   * - Top: exchange registers
-     - 700
-   * - Top: ring node, register file, crossings
-     - 4,500
-   * - Top: status counters, resets, clock gates
-     - 2,300
+   * - Level
+     - ``INTERP_TAPS``
+     - Logic cells
+   * - ``scp_lane``
+     - 2
+     - 12,481
+   * - ``scp_lane``
+     - 3
+     - 15,439
+   * - ``scp_lane``
+     - 4
+     - 23,214
+   * - ``scp_lane``
+     - 5
+     - 30,607
+   * - ``scp_lane``
+     - 6
+     - 40,874
+   * - ``scp_top`` (own logic)
+     - any
+     - 4,242
 
-``INTERP_TAPS`` is set after the first synthesis, within 2 to 6, to come nearest 15,000 cells a lane. Each tap is roughly 1,800 cells.
+``INTERP_TAPS`` is set to 3, the count nearest 15,000 cells a lane. A tap costs far more than the plan's 1,800 cells because each coefficient is a product of N - 1 terms of the fraction, so the coefficient multipliers grow as N(N - 2). The planned lane size is therefore 15,400 cells at 3 taps.
+
+The top's own logic is 4,200 cells, not 13,000. The tracker forms the drift term by accumulation, slot by slot, and needs no multiplier, the register file is 16 registers, and the exchange and broadcast are plain registers. The planned size of the top's own logic is corrected to 4,200 cells, and nothing was added to reach the old figure.

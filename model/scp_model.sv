@@ -1,7 +1,7 @@
 // SCP reference model
 
 module scp_model #(
-    parameter int INTERP_TAPS = 4
+    parameter int INTERP_TAPS = 3
 ) (
     input  logic        core_clk,
     input  logic        core_rst_n,
