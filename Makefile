@@ -56,9 +56,10 @@ define forget
 	@for stage in $(wordlist $(1),9,$(STAGES)); do rm -f $(STAMPS)/$$stage.*; done
 endef
 
-.PHONY: help kit synth floorplan place report abstract ci-flow check-floorplan check-floorplan-bad lane-abstract
+.PHONY: ci help kit synth floorplan place report abstract ci-flow check-floorplan check-floorplan-bad lane-abstract
 
 help:
+	@echo "make ci                            the checks that CI runs"
 	@echo "make kit                           kit wrappers from the installed kits"
 	@echo "make synth|floorplan|place LEVEL=scp_lane|scp_top"
 	@echo "make ci-flow                       lane through placement, with the floorplan check"
@@ -119,9 +120,16 @@ $(call stamp,abstract): | $(call stamp,place)
 	@echo "== $(LEVEL): abstract"
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=3_8_abstract_slow CORNERS=slow
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=3_8_abstract_fast CORNERS=fast
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=3_8_abstract_typ CORNERS=typ
+	@mkdir -p build/$(LEVEL)/views
+	cp $(call results,$(LEVEL))/$(LEVEL).lef $(foreach corner,slow typ fast,$(call results,$(LEVEL))/$(LEVEL)_$(corner).lib) build/$(LEVEL)/views/
 	@touch $@
 
-# Continuous integration: the lane through placement, then its floorplan check
+# Continuous integration
+ci:
+	scripts/ci.sh
+
+# The lane through placement, then its floorplan check
 ci-flow:
 	$(MAKE) --no-print-directory place LEVEL=scp_lane
 	$(MAKE) --no-print-directory check-floorplan-bad LEVEL=scp_lane

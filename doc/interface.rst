@@ -96,7 +96,7 @@ Top ports
 Lane ports
 ----------
 
-``scp_lane`` is hardened once and placed four times (``u_lane0`` to ``u_lane3``, lane 0 at the west). It takes no parameter override, so its index arrives on ``lane_id``. North ports are registered on both sides of the boundary.
+``scp_lane`` is hardened once and placed four times (``u_lane0`` to ``u_lane3``, lane 0 at the west). It takes no parameter override, so its index arrives on ``lane_id``. North ports are registered on both sides of the boundary, behind at most the lane pick of ``difference_in`` and the clock-gate enable that ``ctrl_slot`` drives.
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +131,7 @@ Lane ports
      - out
      - 16
      - north
-     - Previous-turn sample read ahead from the history store, registered at the store's pins.
+     - Previous-turn sample read ahead from the history store, registered at the store's pins. The 12-bit sample is sign-extended, so bits [15:12] copy bit 11.
    * - ``difference_out``
      - out
      - 16

@@ -188,7 +188,7 @@ A swap requested by CONTROL.SWAP sets the pending flag. At the next lead turn st
 History path
 ------------
 
-Each lane writes its sample into its history store every cycle at a free-running pointer, a circular buffer of 512 words. All four lanes read the same address every cycle, the write pointer plus R - Q, where R is the lane's fixed read lead. Reads are therefore sequential, one word a cycle, whatever the trims. Each lane's read data go north as ``history_out``, the exchange returns the four-lane word on ``history_in``, and each lane keeps a window of 11 consecutive four-lane words (704 flops). The window is centred on the word that holds data cycle c - Q when the interpolator starts on data cycle c.
+Each lane writes its sample into its history store every cycle at a free-running pointer, a circular buffer of 512 words. All four lanes read the same address every cycle, the write pointer plus R - Q, where R is the lane's fixed read lead. Reads are therefore sequential, one word a cycle, whatever the trims. Each lane's read data go north as ``history_out``, the exchange returns the four-lane word on ``history_in``, and each lane keeps a window of 11 consecutive four-lane words. The store holds the 12-bit sample sign-extended to 16 bits, so bits [15:12] of ``history_out`` are copies of bit 11, and the window keeps 12 bits a sample (528 flops). The window is centred on the word that holds data cycle c - Q when the interpolator starts on data cycle c.
 
 R follows from the lane's pipeline. The word read at edge r reaches the window three edges later and must be the newest word, c - Q + 5, when the tap select of data cycle c registers at edge c - 1. With the sample of data cycle c written at edge c + 2, this gives R = 12. The top sends (512 - Q) mod 512 on ``ctrl_read_offset``, and the lane adds R.
 
@@ -217,7 +217,7 @@ The taps of lane j come from the window by a 32-to-1 select each (35 places over
    K_i = sign(D_i) * floor(65536 / |D_i| + 1/2)
    h_i = (P_i * K_i) >>> 16
 
-For N = 3 the tap places are -1, 0, 1 and K = 32768, -65536, 32768, and for N = 4 they are -1, 0, 1, 2 and K = -10923, 32768, -32768, 10923. At m = 0 the coefficients are exactly 0, 1024, 0 (and 0, 1024, 0, 0). The interpolated value and the difference are
+For N = 3 the tap places are -1, 0, 1 and K = 32768, -65536, 32768, and for N = 4 they are -1, 0, 1, 2 and K = -10923, 32768, -32768, 10923. At m = 0 the coefficients are exactly 0, 1024, 0 (and 0, 1024, 0, 0) for N of 2 to 5. At N = 6 the rounding of K gives 1023 for the centre tap. The interpolated value and the difference are
 
 .. code-block:: text
 
@@ -237,7 +237,7 @@ The equalizer needs the three samples before n, which may belong to other lanes 
    y(n)    = sum over t = 0..3 of c_t * d(n - t)
    code(n) = gate ? sat14((y(n) + 4096) >>> 13) : 0
 
-The taps reach back into the previous slot where n - t lies there, with the current slot's coefficients. The lane keeps the slot words between the interpolator and the equalizer in a small buffer written at ``ctrl_slot`` and read by a delayed copy of it, so that a one-cycle slot at a turn end keeps its exact timing.
+The taps reach back into the previous slot where n - t lies there, with the current slot's coefficients. The lane keeps the slot words between the interpolator and the equalizer in a buffer of 7 entries, written at ``ctrl_slot`` and read by a copy of it delayed 13 cycles, so that a one-cycle slot at a turn end keeps its exact timing. Seven entries hold while at most one one-cycle slot falls within 13 cycles, which is always so while the tracker is LOCKED. In ACQUIRE and CONFIRM a marker can move the turn start and break this, but the gate is 0 then and the DAC codes are unaffected.
 
 Delay store
 -----------

@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# Run one step and count it
+step() {
+    local name=$1
+    shift
+    echo "== ci: $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "== ci: $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "== ci: $name FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+# Print the last lines of a sign-off log and fail on a failing verdict
+signoff_step() {
+    local log=$1
+    shift
+    signoff run "$@" > "$log" 2>&1
+    local status=$?
+    cat "$log"
+    [ $status -eq 0 ] && grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)" "$log"
+}
+
+mkdir -p build/ci
+lane_placed=build/flow/results/ihp-sg13g2/scp_lane/base/3_place.odb
+
+step "top: lock, design, bench, mutants" \
+    signoff_step build/ci/top_function.log signoff/scp_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_top
+step "lane: lock, design, bench" \
+    signoff_step build/ci/lane_function.log signoff/scp_lane.toml --only lock,design,bench -j 8 --out build/signoff/ci_lane
+step "sky130 top: lock, design, bench" \
+    signoff_step build/ci/top_sky130.log signoff/scp_top_sky130.toml --only lock,design,bench -j 8 --out build/signoff/ci_top_sky130
+step "lane: flow through global placement and the floorplan check" \
+    make --no-print-directory ci-flow
+step "lane: early sign-off on the placed database" \
+    signoff_step build/ci/lane_early.log signoff/scp_lane.toml --early "$lane_placed" -j 8 --out build/signoff/ci_lane_early
+step "top: synthesis" \
+    make --no-print-directory synth LEVEL=scp_top
+step "top: early sign-off on the synthesized netlist" \
+    signoff_step build/ci/top_early.log signoff/scp_top.toml --early build/scp_top/synth.v -j 8 --out build/signoff/ci_top_early
+
+echo
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
