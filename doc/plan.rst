@@ -306,7 +306,7 @@ Clock gates (``scp_clock_gate``) stop registers that load less than every cycle:
 Floorplan
 ---------
 
-Sizes below are first numbers from the plan's estimates. They are recomputed from the first synthesis and fixed at RTL freeze.
+The outline follows the first synthesis at 3 taps (run place-02) and is fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -314,17 +314,17 @@ Sizes below are first numbers from the plan's estimates. They are recomputed fro
    * - Item
      - Value
      - Derivation
-   * - Lane core
-     - about 770 x 1,290 um
-     - (360,000 um2 of cells after tree and repair + 176,963 um2 of macros) / 0.54
+   * - Lane
+     - 712.32 x 1,190.70 um
+     - (238,000 um2 of scan cells x 1.175 for the tree and repair + 176,963 um2 of macros) / 0.54 = 845,700 um2, shaped so that a 2:1 top leaves a strip of about 260 um
    * - Top die
-     - about 3,220 x 1,610 um, 2:1
-     - four lanes and three 30 um channels across, the lanes 15 um above the south edge, a 250 um strip across the north
+     - 2,960.16 x 1,481.76 um, 2:1
+     - four lanes and three 30.24 um channels across, the lanes 15.12 um above the core's south edge, a 260.8 um strip across the north
    * - Lane utilization
      - 54%
-     - cells without fill plus macros over the core, measured on the routed lane
+     - cells without fill plus macros over the core, measured on the routed lane (50.9% placed in run place-02)
    * - Channels between lanes
-     - 30 um (limit 40 um)
+     - 30.24 um (limit 40 um)
      - clock trunk, reset and their buffers only
 
 In the lane the delay store sits at the south-west with its pins facing south, above a band of about 40 um for the ADC, capture and DAC registers. The history store sits above it on the west side with its pins facing north toward its capture register. The interpolator, window and equalizer fill the east side and the north half, next to the north pins.
