@@ -227,6 +227,8 @@ Words with ``ring_in_frame`` at 0 are idle and pass through unchanged, one ``rin
 
 A node acts on a frame whose header arrives with hop 0 and forwards every other frame with the hop decreased. Address 0xFF is RESULT, a ring-side register: a read returns it at once and starts no access. Any other address is a core register, reached through the handshake. A core access is taken when the crossing is idle, the ring side is out of its reset guard and the core is out of reset, and refused otherwise (ACCEPTED = 0, BUSY = 1). The host reads a core register in two frames: one to start the read, then reads of 0xFF until a status word shows BUSY = 0, when RESULT holds the value.
 
+A write to 0xFF does nothing and returns ACCEPTED = 0. A frame cut off before its data word starts no access. A frame that is already arriving when the node leaves ring reset is dropped up to its end, because its header was not seen.
+
 The node forwards frames during an access. It carries one access at a time, and accesses are performed in the order in which they were accepted, so a write followed by a read of one register returns the written value.
 
 Core registers
@@ -322,7 +324,7 @@ Where requests meet
    * - A second swap request while one is pending
      - No further effect. One swap happens at the next lead turn start.
    * - A swap request in the cycle of a lead turn start
-     - Waits for the next lead turn start.
+     - Waits for the next lead turn start if no swap was pending. If one was pending, that swap happens and the new request has no further effect.
    * - A delay-setting change in traffic
      - Takes effect within 8 cycles. Each code comes from the old or the new setting.
    * - A write of 511 to DELAY

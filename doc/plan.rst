@@ -144,7 +144,7 @@ which is the position of data cycle m in the predicted turn. The marker is accep
 
 The correction is C = e >>> 2 on A and T <- clamp(T + (e >>> 5)), where clamp() limits T to 1024 * (TN - 8) and 1024 * min(TN + 8, 2048), with TN the nominal turn length. The loop's gains of 1/4 on phase and 1/32 on frequency settle within a few turns and average the marker's quantization to whole cycles. A marker that arrives after the data have moved on from its turn start (A far from 4(L + 1) + 2) is a rejected marker.
 
-A missing marker leaves the accumulator running. At each lead turn start in LOCKED mode, MISSING_COUNT increases by one if no marker was accepted since the previous lead turn start. When a lead turn start and a marker's effect fall in one update, the lead turn start is taken first.
+A missing marker leaves the accumulator running. A marker whose effect falls in a cycle with RUN at 0 is ignored. An accepted or acquiring marker counts as seen for MISSING_COUNT in the update that applies its effect. Acquisition leaves the turn position unchanged, so it restarts at the next lead turn start, and the output is gated until LOCKED in any case. The consecutive-rejection count clears whenever the mode becomes CONFIRM. At each lead turn start in LOCKED mode, MISSING_COUNT increases by one if no marker was accepted since the previous lead turn start. When a lead turn start and a marker's effect fall in one update, the lead turn start is taken first.
 
 RUN and the nominal length
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
