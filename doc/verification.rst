@@ -32,6 +32,12 @@ Where the specification leaves a detail open, the model takes the reading below.
      - Dropped as a whole. A frame whose header the node did not see must not be acted on, so a partial frame fails the run.
    * - Minimum length of ``ring_rst_n``
      - 4 ring cycles, with the refill of the acknowledge synchronizer, clear the handshake only while they outlast the core side's reaction of up to four core cycles. With ``ring_clk`` at 2.3 ns or less, a request still in the core's synchronizer is acknowledged after the ring side has started the next access, which then completes without being performed (at 1.1 ns it is performed with the old data). The fast sweeps therefore use 5.3 ns, and the stale acknowledge of D2 cannot be reached there.
+   * - ``ring_out_data`` during a ring reset
+     - Not checked. For a ring reset the interface gives only ``ring_out_frame``, which must be 0 from the moment ``ring_rst_n`` falls.
+   * - When the ring node sees a core reset
+     - From the third ``ring_clk`` edge after ``core_rst_n`` falls. The core-ready flag falls with the core's reset and crosses through the two stages of ``scp_sync``, so a header at the first or second edge may still be accepted, and the access is then performed after the reset. After ``core_rst_n`` rises, the node may refuse accesses until it sees the flag again.
+   * - A swap request in the cycle of a lead turn start while a swap is pending
+     - No further effect, as for any second request while one is pending. The pending swap happens at that lead turn start, and no swap follows at the next one.
 
 Crossing timing
 ---------------
@@ -43,11 +49,12 @@ A ring access reaches the core in a cycle that the testbench cannot know. Each c
 - Registers that the tracker changes are read, and swaps requested, only where no lead turn start or marker effect falls within the access.
 - Across a DELAY write each code may come from the old or the new setting, until 12 cycles after the access completes.
 - A standby-table write that meets a swap is resolved by reading the table back before the bunch is read in that turn.
+- A swap near a lead turn start is requested while RUN is 0, so that the DAC codes are zero whichever turn it lands in. The bench finds the lead turn start that took it from STATUS, then sets the model's active table and pending flag to match.
 
 Runs
 ----
 
-Each run is one entry of the bench's plusargs list, and ``+period_ns`` sets the ``core_clk`` period. A run starts with both resets high and asserts them once the reset synchronizers have filled. Held low from time 0, they would give no edge to flops on gated clocks, whose asynchronous reset then never acts in a two-state simulation. A run passes when its last line is ``BENCH PASS``. A mismatch prints ``BENCH FAIL`` with the cycle, the lane, the expected code and the code seen, and a run stops after 20 failures. Every run has a watchdog of 3 ms of simulated time. Every run uses the ``core_clk`` period it is given. Tables are loaded with ``ring_clk`` at about 7 ns, which the handshake allows. The ``registers`` run keeps the nominal 40 ns throughout, and the three reset runs change to it once their tables are loaded. A table is loaded for every bunch that a turn of TN + 8 samples reaches, because such a turn ends on a one-cycle slot of the next bunch.
+Each run is one entry of the bench's plusargs list, and ``+period_ns`` sets the ``core_clk`` period. A run starts with both resets high and asserts them once the reset synchronizers have filled. Held low from time 0, they would give no edge to flops on gated clocks, whose asynchronous reset then never acts in a two-state simulation. A run passes when its last line is ``BENCH PASS``. A mismatch prints ``BENCH FAIL`` with the cycle, the lane, the expected code and the code seen, and a run stops after 20 failures. Every run has a watchdog of 3 ms of simulated time. Every run uses the ``core_clk`` period it is given. Tables are loaded with ``ring_clk`` at about 7 ns, which the handshake allows. The ``registers`` run keeps the nominal 40 ns throughout, and the three reset runs change to it once their tables are loaded. A table is loaded for every bunch that a turn of TN + 8 samples reaches, because such a turn ends on a one-cycle slot of the next bunch. Every ring reset checks ``ring_out_frame`` 0.1 ns after ``ring_rst_n`` falls, because the reset is asserted asynchronously and must not wait for a ``ring_clk`` edge.
 
 .. list-table::
    :header-rows: 1
@@ -69,10 +76,10 @@ Each run is one entry of the bench's plusargs list, and ``+period_ns`` sets the 
      - T = 2,002.6 samples against a nominal 2,001 (T - 4Q = 2.6), four coherent lines up to about 10 MHz, unit equalizer. Besides the bit-exact comparison, the rms of the DAC codes over three converged turns must stay below 2% of the input rms.
      - R3, S1, S2
    * - ``ring_reset``
-     - ``ring_rst_n`` at 4 ring cycles, first alone in locked traffic, then started at 44 points 10 ns apart across a TABLE_CMD or SCRATCH write and across a read at 40 ns. The two sweeps are repeated at 40 points 5.8 ns apart with ``ring_clk`` at 5.3 ns. Each write is performed once or lost, never twice and never with cleared data, and CONTROL and the data path are untouched. After each reset an access is sent in the first ring cycle.
+     - ``ring_rst_n`` at 4 ring cycles, first alone in locked traffic, then started at 44 points 10 ns apart across a TABLE_CMD or SCRATCH write and across a read at 40 ns. The two sweeps are repeated at 40 points 5.8 ns apart with ``ring_clk`` at 5.3 ns. Each write is performed once or lost, never twice and never with cleared data, and CONTROL and the data path are untouched. After each reset an access is sent in the first ring cycle. A reset in the middle of a 12-word frame for another node must stop the frame at once, and no later word of it may leave the node.
      - R5, D2 (in part)
    * - ``core_reset``
-     - ``core_rst_n`` at 16 cycles, first alone in locked traffic, then started at 44 points 10 ns apart across a write and a read. TABLE_ADDR shows that no access ran twice. A read returns the value from before the reset or the reset value. DAC codes must stay zero until the tracker locks again from table 0.
+     - ``core_rst_n`` at 16 cycles, first alone in locked traffic. A reset of 160 cycles follows, in which a write, a read and a TABLE_CMD sent from the third ``ring_clk`` edge on must come back with ACCEPTED = 0 and BUSY = 1, and a read of RESULT with BUSY = 0. Then 17 resets of 16 cycles start 15 to 175 ns before the header of a SCRATCH write. A header at the third ring edge of the reset or later, while ``core_rst_n`` is low, must be refused, and a write accepted before that must be performed once, after the reset. Resets are then started at 44 points 10 ns apart across a write and a read. TABLE_ADDR shows that no access ran twice. A read returns the value from before the reset or the reset value. DAC codes must stay zero until the tracker locks again from table 0.
      - R5, S4, D3
    * - ``trim_range``
      - Trims at +16 - 2^-10 and -16 samples with markers jittered by a cycle, so that T - 4Q changes sign. The clipped offsets are compared bit-exactly, STATUS.CLIP must be 0 before, 1 after, and 0 after CLEAR.
@@ -81,7 +88,7 @@ Each run is one entry of the bench's plusargs list, and ``+period_ns`` sets the 
      - Delay settings 0, 510, a write of 511 (reads 510), 0, 257, 3 and 509 in traffic. Across each change every code must come from the old or the new setting.
      - R7
    * - ``table_swap``
-     - Two tables with different words in every bunch. A swap requested mid-turn, a second request while one is pending, and eight TABLE_CMD writes stepped toward the lead turn start until some land in each table.
+     - First, with RUN at 0 and TN = 512, one swap request a turn, each sent one ``ring_clk`` edge later against the lead turn start. With ``ring_clk`` at 0.8 ``core_clk`` periods every 128-cycle turn has the same ring edges, so the requests reach the core in every cycle of the range. STATUS, read after each of the next two lead turn starts, must show exactly one swap, at the first lead turn start until a request is too late for it and at the next one from then on. The first late request is the one performed in the cycle of the lead turn start. Its edge, the edge before and the edge two later are repeated with a swap already pending. The first two must add no swap, and the last must add a second one at the next lead turn start. Then two tables with different words in every bunch, a swap requested mid-turn, a second request while one is pending, and eight TABLE_CMD writes stepped toward the lead turn start until some land in each table.
      - R2
    * - ``registers``
      - Reset values, read and write of every register, limits of TURN_NOMINAL and DELAY, read-only and unmapped addresses, TABLE_CMD values, a write and a read sent back to back, frames for other nodes, a four-word frame and the status bits passed through, all at 40 ns.
@@ -94,6 +101,24 @@ Each run is one entry of the bench's plusargs list, and ``+period_ns`` sets the 
      - none
 
 R4, R8 to R12 are not properties of the ports, and the checks named in *Design review* cover them. Each run prints what the model saw (turn lengths, acquisitions, swaps, clips, saturations), and a run fails when the case it exists for did not occur.
+
+Mutants the ports cannot show
+-----------------------------
+
+The sign-off mutant check leaves some mutants alive that no run can catch, because their effect never reaches a port. No run is written for the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Why the ports cannot show it
+   * - A lane's history window or history read address without reset
+     - Both are reloaded from the history store and the write pointer within 11 cycles of the lane leaving reset. Every DAC code stays zero until the tracker locks, at least three turns later.
+   * - ``ctrl_slot`` without reset
+     - The lanes are in reset whenever the top's core logic is, and they leave it two edges later. The top loads ``ctrl_slot`` in every cycle, so by then it holds a value formed from the reset state.
+   * - One bit of the wrap test 2e >= T of the marker error
+     - The bit moves the wrap point by 16 samples. The wrap decides only for a marker about T/2 from its prediction, at least 236 samples since T is never below 504 samples, and such a marker is outside the 16-sample window whichever way it wraps, so it is rejected either way.
 
 Running the bench
 -----------------

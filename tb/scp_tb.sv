@@ -624,10 +624,14 @@ module scp_tb;
         core_rst_n = 1;
     endtask
 
+    // Check ring_out_frame just after the fall, because the reset must act without waiting for a ring_clk edge
     task automatic reset_ring_for(real length);
         ring_monitor = 0;
         ring_rst_n = 0;
-        #(length);
+        #(0.1);
+        if (ring_out_frame)
+            fail("ring_out_frame still high after ring_rst_n fell");
+        #(length - 0.1);
         ring_rst_n = 1;
     endtask
 
@@ -1021,6 +1025,7 @@ module scp_tb;
     endtask
 
     task automatic test_ring_reset();
+        longint first;
         int written;
         set_lines(512.3, 30.0);
         add_line(3, 400.0);
@@ -1048,6 +1053,28 @@ module scp_tb;
         check_register(CONTROL, "core registers kept through a ring reset");
         check_register(DELAY, "core registers kept through a ring reset");
 
+        // Ring reset in the middle of a long frame for another node
+        note("ring reset in the middle of a passing frame");
+        first = ring_push(header_of(1, 3, SCRATCH), 16'h1234, 16'h0000);
+        for (int word = 0; word < 9; word++)
+            ring_queue.insert(ring_queue.size() - 1, {1'b1, 16'hF000 | 16'(word)});
+        wait (ring_sent > first + 2);
+        @(posedge ring_clk);
+        #(ring_period / 4);
+        require(ring_out_frame, "the frame was not on ring_out_frame before the reset");
+        fork
+            reset_ring_for(4 * ring_period);
+            repeat (16) begin
+                @(posedge ring_clk);
+                #(0.1);
+                if (ring_out_frame)
+                    fail("a word of a frame that arrived during or after a ring reset came out");
+            end
+        join
+        require(ring_done > first + 12, "the frame had not passed when the check ended");
+        ring_guard();
+        check_register(SCRATCH, "a frame for another node cut by a ring reset");
+
         // Sweeps at the nominal ring period
         write_register(TABLE_DATA0, 16'h1234);
         write_register(TABLE_DATA3, 16'h8555);
@@ -1074,6 +1101,114 @@ module scp_tb;
             check_register(TABLE_DATA3, "table word after a ring reset in TABLE_CMD");
         end
         wait_cycles(100);
+    endtask
+
+    // Core accesses sent while the node sees the core in reset
+    task automatic core_reset_refusals();
+        logic [2:0] flags;
+        logic [15:0] data_out;
+        logic [15:0] status_out;
+        longint first;
+        expect_register(ID, 16'h5C01, "ID before a long core reset");
+        note("core accesses during a long core reset");
+        fork
+            reset_core_for(160);
+            begin
+                wait (!core_rst_n);
+                repeat (3) @(posedge ring_clk);
+                ring_frame(header_of(1, 0, SCRATCH), 16'h5A01, 16'h0000, flags, data_out, status_out, first);
+                require(flags == 3'b111 && status_out[1:0] == 2'b10,
+                        $sformatf("SCRATCH write in a core reset: flags %b, status %b", flags, status_out[1:0]));
+                ring_frame(header_of(0, 0, ID), 16'h0000, 16'h0000, flags, data_out, status_out, first);
+                require(flags == 3'b111 && status_out[1:0] == 2'b10,
+                        $sformatf("ID read in a core reset: flags %b, status %b", flags, status_out[1:0]));
+                ring_frame(header_of(1, 0, TABLE_CMD), 16'd1, 16'h0000, flags, data_out, status_out, first);
+                require(flags == 3'b111 && status_out[1:0] == 2'b10,
+                        $sformatf("TABLE_CMD in a core reset: flags %b, status %b", flags, status_out[1:0]));
+                ring_frame(header_of(0, 0, RESULT), 16'h0000, 16'h0000, flags, data_out, status_out, first);
+                require(flags == 3'b111 && status_out[1:0] == 2'b00 && data_out == 16'h5C01,
+                        $sformatf("RESULT read in a core reset: flags %b, data %h, status %b", flags, data_out,
+                                  status_out[1:0]));
+                require(!core_rst_n, "the frames outlasted the core reset");
+            end
+        join
+        wait_cycles(4);
+        check_register(SCRATCH, "SCRATCH after a write refused in a core reset");
+        check_register(TABLE_ADDR, "TABLE_ADDR after a TABLE_CMD refused in a core reset");
+    endtask
+
+    // Core reset of minimum length that starts 1 to 5 ring cycles before a write's header arrives
+    task automatic core_reset_header_sweep();
+        logic [15:0] value;
+        logic [15:0] written;
+        logic [15:0] status_out;
+        longint first;
+        real sampled;
+        real fall;
+        real rise;
+        int edges;
+        bit accepted;
+        string answer;
+        int seen_late;
+        int seen_early;
+        seen_late = 0;
+        seen_early = 0;
+        for (int step = 0; step < 17; step++) begin
+            written = 16'hD000 + 16'(step);
+
+            // Queue idle words ahead of the frame, so that its header is sampled at a known edge
+            @(negedge ring_clk);
+            #(ring_period / 4);
+            require(ring_queue.size() == 0, "ring traffic left over before a header sweep step");
+            for (int word = 0; word < 6; word++)
+                ring_queue.push_back({1'b0, 16'(random32(STREAM_RING))});
+            first = ring_push(header_of(1, 0, SCRATCH), written, 16'h0000);
+            sampled = $realtime - ring_period / 4 + 7.5 * ring_period;
+            #(sampled - 15.0 - 10.0 * step - $realtime);
+            fall = 0.0;
+            rise = 0.0;
+            fork
+                reset_core_for(16);
+                begin
+                    wait (!core_rst_n);
+                    fall = $realtime;
+                    wait (core_rst_n);
+                    rise = $realtime;
+                end
+            join
+            wait (ring_done > first + 2);
+            require(ring_time_log[int'(first % 256)] + ring_period / 2 - sampled < 0.01
+                        && ring_time_log[int'(first % 256)] + ring_period / 2 - sampled > -0.01,
+                    "the header left at another edge than planned");
+            require(ring_flags(first) == 3'b111, $sformatf("partial frame (flags %b)", ring_flags(first)));
+
+            // Count the ring edges from the fall of core_rst_n to the header, that one included
+            edges = int'($floor((sampled - fall) / ring_period)) + 1;
+            status_out = ring_answer(first, 2);
+            accepted = status_out[1:0] == 2'b01;
+            require(accepted || status_out[1:0] == 2'b10,
+                    $sformatf("write in a core reset answered with status %b", status_out[1:0]));
+            if (edges >= 3 && sampled < rise) begin
+                seen_late++;
+                require(!accepted, $sformatf("a write whose header came at ring edge %0d of a core reset was accepted",
+                                             edges));
+            end
+            if (edges <= 2)
+                seen_early++;
+            if (accepted)
+                poll_result(value);
+            read_register(SCRATCH, value);
+            answer = accepted ? "accepted" : "refused";
+            note($sformatf("core reset %0.1f ns before a header (ring edge %0d of the reset): %s, SCRATCH %h",
+                           sampled - fall, edges, answer, value));
+            if (accepted)
+                require(value == written, $sformatf("a write accepted at ring edge %0d of a core reset left %h",
+                                                    edges, value));
+            else
+                require(value == 16'h0000, $sformatf("a refused write left SCRATCH %h", value));
+            model.scratch = value;
+        end
+        require(seen_late > 0 && seen_early > 0, "the header sweep did not reach both sides of the node's view");
     endtask
 
     // Core reset in each cycle of a ring write and a ring read
@@ -1112,6 +1247,8 @@ module scp_tb;
         check_register(CONTROL, "RUN after a core reset");
         check_register(STATUS, "STATUS after a core reset");
         check_register(TURN_NOMINAL, "TURN_NOMINAL after a core reset");
+        core_reset_refusals();
+        core_reset_header_sweep();
         write_register(TURN_NOMINAL, 16'd512);
         start_run();
         wait_turns(2);
@@ -1293,6 +1430,113 @@ module scp_tb;
         check_register(DELAY, "delay setting");
     endtask
 
+    // Swap request whose header leaves a chosen ring edge before the lead turn start. Returns the header's offset
+    // from the lead turn start and 0 if the request took effect there, 1 if it waits for the next one. With a
+    // request already pending, 0 means that the second request had no further effect.
+    task automatic swap_near_lead(int edges, bit pending, output real offset, output int outcome);
+        logic [15:0] value;
+        longint first;
+        longint lead_cycle;
+        real lead_time;
+        bit table_before;
+        bit swapped;
+
+        // Start early in a turn
+        while (model.lead_position != 24)
+            @(negedge core_clk);
+        table_before = model.active_table;
+        if (pending)
+            write_register(CONTROL, SWAP);
+        @(negedge core_clk);
+        lead_cycle = model.cycle + model.cycles_to_lead_start();
+        lead_time = $realtime + (real'(lead_cycle - model.cycle) - 0.5) * core_period;
+
+        // Send the request from the chosen ring edge
+        require(lead_time - 120.0 > $realtime, "too little time left before the lead turn start");
+        #(lead_time - 120.0 - $realtime);
+        @(negedge ring_clk);
+        repeat (edges) @(negedge ring_clk);
+        #(ring_period / 4);
+        require(ring_queue.size() == 0, "ring traffic left over before a swap request");
+        first = ring_push(header_of(1, 0, CONTROL), SWAP, 16'h0000);
+        wait (ring_done > first + 2);
+        offset = ring_time_log[int'(first % 256)] - lead_time;
+        require(ring_flags(first) == 3'b111 && ring_answer(first, 2) == 16'h0001,
+                "a swap request near the lead turn start was not accepted");
+        poll_result(value);
+
+        // Read STATUS after the lead turn start
+        while (model.cycle < lead_cycle + 24)
+            @(negedge core_clk);
+        read_register(STATUS, value);
+        swapped = value[2] != table_before;
+        outcome = value[3];
+        if (pending) begin
+            require(swapped, "the pending swap did not happen at the lead turn start");
+        end else begin
+            require(swapped != value[3], $sformatf("swap request %0.1f ns from the lead turn start: STATUS %h, table %0d",
+                                                   offset, value, table_before));
+            if (swapped) begin
+                model.active_table = !model.active_table;
+                model.swaps++;
+            end
+        end
+        if (value[3])
+            model.swap_pending = 1;
+
+        // Read it again after the next lead turn start
+        lead_cycle = model.cycle + model.cycles_to_lead_start();
+        while (model.cycle < lead_cycle + 24)
+            @(negedge core_clk);
+        check_register(STATUS, "one turn after a swap request near the lead turn start");
+    endtask
+
+    // Swap requests swept over the cycles around a lead turn start
+    // RUN stays 0, so every turn is exactly TN / 4 = 128 cycles, and ring_clk at 0.8 core_clk periods fits 160 ring
+    // cycles into a turn. Every turn then has the same ring edges around its lead turn start, and a request sent one
+    // ring edge later reaches the core in the same or the next cycle, never two cycles later.
+    task automatic swap_sweep();
+        real offsets [40];
+        int outcomes [40];
+        real offset;
+        int outcome;
+        int flip;
+        int pending_edges [3];
+        string answer;
+        write_register(TURN_NOMINAL, 16'd512);
+        ring_period = core_period * 0.8;
+        wait_cycles(600);
+
+        // One request a turn, one ring edge later each time
+        flip = -1;
+        for (int edges = 0; edges < 40 && (flip < 0 || edges <= flip + 2); edges++) begin
+            swap_near_lead(edges, 0, offsets[edges], outcomes[edges]);
+            answer = outcomes[edges] == 0 ? "first" : "second";
+            note($sformatf("swap request %0.1f ns from the lead turn start: swap at the %s lead turn start",
+                           offsets[edges], answer));
+            if (flip < 0 && outcomes[edges] == 1)
+                flip = edges;
+            if (flip >= 0)
+                require(outcomes[edges] == 1, "a later swap request took effect at an earlier lead turn start");
+        end
+        require(flip > 0, "the sweep did not straddle the lead turn start");
+        require(offsets[flip] - offsets[flip - 1] < core_period, "the sweep stepped over a core cycle");
+
+        // The request one edge after the last early one is performed in the cycle of the lead turn start. Repeat
+        // the edges around it with a swap already pending.
+        pending_edges = '{flip - 1, flip, flip + 2};
+        for (int index = 0; index < 3; index++) begin
+            swap_near_lead(pending_edges[index], 1, offset, outcome);
+            answer = outcome == 0 ? "no further effect" : "swap at the second lead turn start";
+            note($sformatf("second swap request %0.1f ns from the lead turn start: %s", offset, answer));
+            require(offset - offsets[pending_edges[index]] < 0.01 && offset - offsets[pending_edges[index]] > -0.01,
+                    "the ring edges moved against the lead turn start");
+            require(outcome == (index == 2),
+                    $sformatf("second swap request %0.1f ns from the lead turn start: outcome %0d", offset, outcome));
+        end
+        ring_period = 7.3;
+    endtask
+
     // Table swap: mid-turn request, second request, standby write that meets a swap
     task automatic test_table_swap();
         logic [15:0] value;
@@ -1304,11 +1548,14 @@ module scp_tb;
         logic [63:0] old_active;
         int offset;
         int step;
+        int swaps_before;
         set_lines(1023.7, 30.0);
         add_line(2, 400.0);
         add_line(19, 300.0);
         ring_period = 7.3;
         power_on();
+        swap_sweep();
+        swaps_before = model.swaps;
         write_register(TURN_NOMINAL, 16'd1024);
         for (int b = 0; b < 256; b++)
             table_image[b] = coef_word(400 + 4 * b, 100, -50, 25, (b % 13 - 6) * 700, b % 6 != 1);
@@ -1329,7 +1576,7 @@ module scp_tb;
         wait_turns(2);
         wait_quiet(100);
         check_register(STATUS, "after a mid-turn swap");
-        require(model.swaps == 2, "the model did not swap mid-run");
+        require(model.swaps == swaps_before + 2, "the model did not swap mid-run");
 
         // Second request while one is pending
         wait_quiet(100);
@@ -1339,7 +1586,7 @@ module scp_tb;
         wait_turns(2);
         wait_quiet(100);
         check_register(STATUS, "after two requests");
-        require(model.swaps == 3, "two requests gave more than one swap");
+        require(model.swaps == swaps_before + 3, "two requests gave more than one swap");
 
         // Standby writes around the lead turn start, closing in on the cycle of the swap
         into_active = 0;
@@ -1363,7 +1610,7 @@ module scp_tb;
             poll_result(value);
             while (model.cycle <= lead_cycle)
                 @(negedge core_clk);
-            require(model.swaps == 4 + attempt, "the swap did not happen at the lead turn start");
+            require(model.swaps == swaps_before + 4 + attempt, "the swap did not happen at the lead turn start");
 
             // Find which table took the word
             write_register(TABLE_ADDR, 16'd127);
