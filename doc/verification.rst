@@ -6,7 +6,7 @@ The block is verified at the ports of ``scp_top`` by a self-checking testbench (
 Reference model
 ---------------
 
-The model is a behavioural SystemVerilog module that sees the same ``core_clk``, ``core_rst_n``, ``adc_sample`` and ``turn_marker`` as the design. In each cycle it updates the turn tracker, forms the slot word for the data cycle 16 cycles ahead, and computes the interpolator, difference, equalizer and gate of the current data cycle. It keeps the codes of the last 1,024 data cycles, so that the testbench can ask which code any delay setting puts on ``dac_code`` in a given cycle. The interpolator coefficients are built from the general formula for ``INTERP_TAPS`` taps. At m = 0 they are 0, 1024, 0, 0 and at m = 512 they are -65, 576, 576, -65.
+The model is a behavioural SystemVerilog module that sees the same ``core_clk``, ``core_rst_n``, ``adc_sample`` and ``turn_marker`` as the design. In each cycle it updates the turn tracker, forms the slot word for the data cycle 16 cycles ahead, and computes the interpolator, difference, equalizer and gate of the current data cycle. It keeps the codes of the last 1,024 data cycles, so that the testbench can ask which code any delay setting puts on ``dac_code`` in a given cycle. The interpolator coefficients are built from the general formula for ``INTERP_TAPS`` taps (3 in this build). At m = 0 they are 0, 1024, 0.
 
 Register accesses reach the model through two functions, ``reg_write`` and ``reg_read``, which the testbench calls when it knows that the core has performed the access. The ring node itself is not modelled. The testbench checks its frames directly.
 
@@ -31,7 +31,7 @@ Where the specification leaves a detail open, the model takes the reading below.
    * - A frame that is arriving when the node leaves ring reset
      - Dropped as a whole. A frame whose header the node did not see must not be acted on, so a partial frame fails the run.
    * - Minimum length of ``ring_rst_n``
-     - 4 ring cycles, with the refill of the acknowledge synchronizer, clear the handshake only while they outlast the core side's reaction of up to four core cycles. With ``ring_clk`` at 2.3 ns or less, a request still in the core's synchronizer is acknowledged after the ring side has started the next access, which then completes without being performed (at 1.1 ns it is performed with the old data). The fast sweeps therefore use 5.3 ns, and the stale acknowledge of D2 cannot be reached there.
+     - The specification asks for 4 ring cycles and at least 160 ns, because 4 ring cycles with the refill of the acknowledge synchronizer clear the handshake only while they outlast the core side's reaction of up to four core cycles. The sweeps at 40 ns test exactly that minimum. The extra sweeps at 5.3 ns use 4 ring cycles, shorter than the minimum, and pass. With ``ring_clk`` at 2.3 ns or less, a request still in the core's synchronizer is acknowledged after the ring side has started the next access, which then completes without being performed (at 1.1 ns it is performed with the old data). The fast sweeps therefore use 5.3 ns, and the stale acknowledge of D2 cannot be reached there.
    * - ``ring_out_data`` during a ring reset
      - Not checked. For a ring reset the interface gives only ``ring_out_frame``, which must be 0 from the moment ``ring_rst_n`` falls.
    * - When the ring node sees a core reset
