@@ -40,8 +40,10 @@ step "top: lock, design, bench, mutants" \
     signoff_step build/ci/top_function.log signoff/scp_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_top
 step "lane: lock, design, bench, mutants" \
     signoff_step build/ci/lane_function.log signoff/scp_lane.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_lane
-step "sky130 top: lock, design, bench" \
-    signoff_step build/ci/top_sky130.log signoff/scp_top_sky130.toml --only lock,design,bench -j 8 --out build/signoff/ci_top_sky130
+step "sky130 top: lock, design, bench, mutants" \
+    signoff_step build/ci/top_sky130.log signoff/scp_top_sky130.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_top_sky130
+step "sky130 lane: lock, design, bench" \
+    signoff_step build/ci/lane_sky130.log signoff/scp_lane_sky130.toml --only lock,design,bench -j 8 --out build/signoff/ci_lane_sky130
 step "lane: flow through global placement and the floorplan check" \
     make --no-print-directory ci-flow
 step "lane: early sign-off on the placed database" \
