@@ -112,3 +112,18 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - Rows not written since the lane left reset read as code 0.
      - bench run ``resets_together`` from a random start, gate-level runs from random memory contents
+   * - D5
+     - With ``ring_clk`` at 2.3 ns or faster and a ring reset of 4 ring cycles, a request already in the core's synchronizer is acknowledged after the ring side has started its next access, which then completes without being performed.
+     - minor
+     - The minimum ring reset is 4 ring cycles and at least 160 ns, which outlasts the core's reaction of up to four core cycles.
+     - bench run ``ring_reset`` at 40 ns with resets of exactly 160 ns, and at 5.3 ns
+   * - D6
+     - Both two-port stores keep their enables high, and both addresses are 0 while the lane is in reset, so each store reads and writes row 0 in the same cycle through every reset. The macro leaves that read undefined.
+     - minor
+     - None. The read data are masked in reset (the DAC codes are 0 and the tracker gates the output for three turns), and the write stores the reset value. The sky130 model warns about it in gate-level runs.
+     - bench run ``resets_together``, gate-level runs from random starts
+   * - D7
+     - A phase correction can stretch a turn of 2,048 samples to 513 cycles, which would give a slot 256 and read bunch 0.
+     - minor
+     - The turn position holds at 511, so slot 255 takes the extra cycle.
+     - none yet. The bench keeps T below 2,048, so no run reaches it.
