@@ -126,4 +126,4 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A phase correction can stretch a turn of 2,048 samples to 513 cycles, which would give a slot 256 and read bunch 0.
      - minor
      - The turn position holds at 511, so slot 255 takes the extra cycle.
-     - none yet. The bench keeps T below 2,048, so no run reaches it.
+     - bench run ``turn_timing`` (markers every 2,052 samples at TN = 2,048)

@@ -70,8 +70,8 @@ Each run is one entry of the bench's plusargs list, and ``+period_ns`` sets the 
      - T = 1,021.37 samples, white noise, unit equalizer. Neighbouring bunches alternate between offsets of +10, -5.3, +8, -4, +14.6, -15.4, 0 and +4 samples (bunches 49 and 50 as in R1), and markers alternately 2 cycles early and late make the drift carry k across a multiple of four samples within a turn.
      - R1
    * - ``turn_timing``
-     - T = 2,042 samples (turns of 510 and 511 cycles, a one-cycle last slot) with markers 3 cycles long. A missing marker, an early marker 100 cycles ahead, and a marker phase jump of 803 samples, after which the tracker must reject four markers, acquire, keep the output at zero through CONFIRM and lock again. REJECT_COUNT, MISSING_COUNT, STATUS and CLEAR are read through the ring.
-     - R2, S4, D1
+     - T = 2,042 samples (turns of 510 and 511 cycles, a one-cycle last slot) with markers 3 cycles long. A missing marker, an early marker 100 cycles ahead, and a marker phase jump of 803 samples, after which the tracker must reject four markers, acquire, keep the output at zero through CONFIRM and lock again. REJECT_COUNT, MISSING_COUNT, STATUS and CLEAR are read through the ring. Then RUN is cleared during a turn of zero input, TN is set to 2,048 and the markers come every 2,052 samples. T clamps at 2,048 samples, and every accepted marker's positive error stretches a turn to 513 cycles, in which slot 255 must keep bunch 255's word for its third cycle. Bunch 255 has other taps and trim than bunch 0, so a position that wraps to bunch 0 fails the comparison. The run prints the locked 513-cycle turns and the codes compared in their held cycles, and it fails with fewer than six such turns or with no nonzero code there.
+     - R2, S4, D1, D7
    * - ``fractional_turn``
      - T = 2,002.6 samples against a nominal 2,001 (T - 4Q = 2.6), four coherent lines up to about 10 MHz, unit equalizer. Besides the bit-exact comparison, the rms of the DAC codes over three converged turns must stay below 2% of the input rms.
      - R3, S1, S2

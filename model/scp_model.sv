@@ -46,6 +46,7 @@ module scp_model #(
     int rejections_in_row;
     bit marker_accepted;
     int lead_position;
+    bit position_held;
     bit marker_before;
     bit marker_seen;
     bit marker_pending;
@@ -54,6 +55,7 @@ module scp_model #(
 
     // Slot words by data cycle
     bit slot_gate [SLOTS];
+    bit slot_held [SLOTS];
     int slot_offset [SLOTS];
     int slot_taps [SLOTS][4];
     int slot_bunch [SLOTS];
@@ -73,7 +75,8 @@ module scp_model #(
     // Coverage counters
     int lead_starts;
     int last_lead_cycle;
-    int turns_of [513];
+    int turns_of [514];
+    int held_cycles;
     int short_slots;
     int acquisitions;
     int locks;
@@ -144,8 +147,9 @@ module scp_model #(
     function automatic void clear_counters();
         lead_starts = 0;
         last_lead_cycle = 0;
-        for (int i = 0; i <= 512; i++)
+        for (int i = 0; i <= 513; i++)
             turns_of[i] = 0;
+        held_cycles = 0;
         short_slots = 0;
         acquisitions = 0;
         locks = 0;
@@ -188,6 +192,7 @@ module scp_model #(
         rejections_in_row = 0;
         marker_accepted = 0;
         lead_position = 0;
+        position_held = 0;
         marker_before = 0;
         marker_seen = 0;
         marker_pending = 0;
@@ -200,6 +205,7 @@ module scp_model #(
             current_taps[t] = 0;
         for (int s = 0; s < SLOTS; s++) begin
             slot_gate[s] = 0;
+            slot_held[s] = 0;
             slot_offset[s] = 0;
             slot_bunch[s] = 0;
             for (int t = 0; t < 4; t++)
@@ -292,6 +298,10 @@ module scp_model #(
         return slot_taps[int'(data_cycle % SLOTS)][tap];
     endfunction
 
+    function automatic bit held_of(longint data_cycle);
+        return slot_held[int'(data_cycle % SLOTS)];
+    endfunction
+
     function automatic int cycles_to_lead_start();
         return int'((turn_length - phase + 4095) / 4096);
     endfunction
@@ -307,7 +317,7 @@ module scp_model #(
         int bunch;
         int slot;
         if (lead_position % 2 == 0) begin
-            bunch = (lead_position / 2) % 256;
+            bunch = lead_position / 2;
             word = coef_table[active_table][bunch];
             trim = sign_extend(longint'(word[62:48]), 15);
             residual = turn_previous - 4096 * longint'(words_per_turn);
@@ -336,6 +346,7 @@ module scp_model #(
         end
         slot = int'((cycle + 1 + LEAD) % SLOTS);
         slot_gate[slot] = current_gate;
+        slot_held[slot] = position_held;
         slot_offset[slot] = current_offset;
         slot_bunch[slot] = current_bunch;
         for (int t = 0; t < 4; t++)
@@ -364,6 +375,9 @@ module scp_model #(
         lead_start = next_phase >= turn_length;
 
         // Lead turn start first
+        // A turn that a correction stretches past 512 cycles holds the position at 511, so slot 255 takes the
+        // extra cycle and no bunch 256 is formed.
+        position_held = 0;
         if (lead_start) begin
             next_phase = next_phase - turn_length;
             if (mode == LOCKED && !marker_accepted && missing_count < 65535)
@@ -378,13 +392,17 @@ module scp_model #(
             end
             if (lead_position % 2 == 0)
                 short_slots++;
-            if (cycle + 1 - last_lead_cycle <= 512)
+            if (cycle + 1 - last_lead_cycle <= 513)
                 turns_of[int'(cycle + 1 - last_lead_cycle)]++;
             last_lead_cycle = int'(cycle + 1);
             lead_starts++;
             lead_position = 0;
-        end else begin
+        end else if (lead_position < 511) begin
             lead_position = lead_position + 1;
+        end else begin
+            position_held = 1;
+            if (run && mode == LOCKED)
+                held_cycles++;
         end
 
         // Marker effect

@@ -262,14 +262,18 @@ module scp_tb;
     int probe_lane = 0;
     longint latency = -1;
     longint dut_nonzero = 0;
+    longint held_codes = 0;
+    longint held_nonzero = 0;
 
     function automatic void check_codes(longint now);
         logic [13:0] seen;
         logic [13:0] expected;
         logic [13:0] other;
         bit match;
+        bit held;
         if (!checking)
             return;
+        held = delay_setting == 0 && now >= 10 && model.held_of(now - 10) && model.gate_of(now - 10);
         for (int j = 0; j < 4; j++) begin
             seen = dac_code[14 * j +: 14];
             expected = 14'(model.code_at(now, delay_setting, j));
@@ -285,6 +289,11 @@ module scp_tb;
             checked_codes++;
             if (seen != 0)
                 dut_nonzero++;
+            if (held) begin
+                held_codes++;
+                if (seen != 0)
+                    held_nonzero++;
+            end
             if (now >= window_start && now < window_end) begin
                 window_codes++;
                 if (seen != 0)
@@ -680,9 +689,9 @@ module scp_tb;
     endfunction
 
     function automatic void report_coverage();
-        note($sformatf("model: %0d lead turn starts, turns of 510/511/512 cycles %0d/%0d/%0d, one-cycle slots %0d",
+        note($sformatf("model: %0d lead turn starts, turns of 510/511/512/513 cycles %0d/%0d/%0d/%0d, one-cycle slots %0d",
                        model.lead_starts, model.turns_of[510], model.turns_of[511], model.turns_of[512],
-                       model.short_slots));
+                       model.turns_of[513], model.short_slots));
         note($sformatf("model: %0d acquisitions, %0d locks, %0d swaps, clips %0d high %0d low, drift crossings %0d, word steps %0d",
                        model.acquisitions, model.locks, model.swaps, model.clips_high, model.clips_low,
                        model.drift_crossings, model.word_steps));
@@ -811,10 +820,11 @@ module scp_tb;
         require(model.word_steps > 500, "the trims did not alternate across multiples of four samples");
     endtask
 
-    // Turn timing: 510 and 511-cycle turns, missing and early markers, phase jump
+    // Turn timing: 510 and 511-cycle turns, missing and early markers, phase jump, 513-cycle turns
     task automatic test_turn_timing();
         logic [15:0] value;
         longint limit;
+        int stretched;
         set_lines(2042.0, 30.0);
         add_line(1, 300.0);
         add_line(11, 250.0);
@@ -884,6 +894,45 @@ module scp_tb;
         require(value == RUN, $sformatf("CONTROL read %h after CLEAR", value));
         require(model.turns_of[510] > 2 && model.turns_of[511] > 2, "turns did not alternate 510 and 511 cycles");
         require(model.short_slots > 2, "no one-cycle slot at a turn end");
+
+        // Stop the signal so that no code depends on when RUN clears
+        note("zero input, then RUN cleared for a nominal length of 2048 samples");
+        markers_on = 0;
+        marker_skip = -1;
+        signal_kind = SIGNAL_ZERO;
+        wait_turns(1);
+        wait_cycles(40);
+        require(dac_code == 0, "DAC codes not zero after a turn of zero input");
+        wait_quiet(200);
+        write_register(CONTROL, 16'h0000);
+        write_register(TURN_NOMINAL, 16'd2048);
+        wait_cycles(2 * LEAD);
+
+        // Gate bunch 0 off, so that a wrap to bunch 0 also shows in its gate
+        table_image[0][63] = 0;
+        load_standby(bunch_count(2048));
+        swap_idle();
+
+        // Markers every 2,052 samples against a nominal 2,048
+        // T clamps at 2,048 samples, so each accepted marker's positive error stretches a turn to 513 cycles.
+        set_lines(2052.0, 30.0);
+        note("markers every 2052 samples");
+        start_run();
+        stretched = model.turns_of[513];
+        wait_turns(8);
+        wait_quiet(200);
+        check_register(STATUS, "locked with stretched turns");
+        check_register(TURN_LENGTH, "turn length clamped at 2048");
+        check_register(TURN_FRACTION, "turn fraction clamped at 0");
+        check_register(REJECT_COUNT, "rejections with stretched turns");
+        check_register(MISSING_COUNT, "missing markers with stretched turns");
+        stretched = model.turns_of[513] - stretched;
+        note($sformatf("%0d locked turns of 513 cycles, %0d held cycles in slot 255, %0d codes compared there (%0d nonzero)",
+                       stretched, model.held_cycles, held_codes, held_nonzero));
+        note($sformatf("last marker error %0.3f samples", real'(model.marker_error) / 1024.0));
+        require(model.turn_length == 2048 * 1024, "T did not clamp at 2048 samples");
+        require(stretched >= 6, "fewer than six locked turns of 513 cycles");
+        require(held_nonzero > 0, "no nonzero code was compared in a held cycle of slot 255");
     endtask
 
     // Fractional turn: T = 2,002.6 samples against a nominal 2,001
