@@ -64,6 +64,10 @@ help:
 	@echo "make synth|floorplan|place LEVEL=scp_lane|scp_top"
 	@echo "make ci-flow                       lane through placement, with the floorplan check"
 	@echo "make check-floorplan [LEVEL=...]   placed level against its floorplan and scan targets"
+	@echo "make scan|cts|route|final|views LEVEL=scp_lane   scan chains to GDS and the routed views"
+	@echo "make check-scan|check-routed LEVEL=scp_lane      stitched chains and the routed level"
+	@echo "make sky130 LEVEL=...              sky130 reference netlist"
+	@echo "make xcheck                        four-state reset check of the IHP netlists"
 
 kit:
 	tclsh scripts/map_kit.tcl
@@ -122,7 +126,9 @@ $(call stamp,abstract): | $(call stamp,place)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=3_8_abstract_fast CORNERS=fast
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=3_8_abstract_typ CORNERS=typ
 	@mkdir -p build/$(LEVEL)/views
-	cp $(call results,$(LEVEL))/$(LEVEL).lef $(foreach corner,slow typ fast,$(call results,$(LEVEL))/$(LEVEL)_$(corner).lib) build/$(LEVEL)/views/
+	@# Keep the routed level's views where make views has written them
+	if [ ! -e build/$(LEVEL)/views/$(LEVEL).gds ]; then \
+		cp $(call results,$(LEVEL))/$(LEVEL).lef $(foreach corner,slow typ fast,$(call results,$(LEVEL))/$(LEVEL)_$(corner).lib) build/$(LEVEL)/views/; fi
 	@touch $@
 
 # Continuous integration
@@ -152,3 +158,105 @@ check-floorplan-bad:
 	@grep "^FAIL  layers .*TopMetal1" $(WORK)/check_floorplan_bad.log || \
 		{ echo "check_floorplan failed, but not on the routing layer"; exit 1; }
 	@echo "check_floorplan rejected the wrong routing layer, as it must"
+
+# Scan, clock tree, routing and views of the routed level
+# Each stage takes the previous one's stamp as a prerequisite, so a stage
+# that reruns reruns every later one. The stamps are all in build/, where
+# their dates are consistent.
+common_scan = flow/common/scan_stitch.tcl
+common_cts = flow/common/clock.tcl flow/common/detour.tcl
+common_final = flow/common/route_report.tcl
+common_views = flow/common/views.tcl
+
+define route_hashes
+$(1)_scan_hash := $$(call hash,$$($(1)_place_hash),$(common_scan))
+$(1)_cts_hash := $$(call hash,$$($(1)_scan_hash),$(common_cts))
+$(1)_route_hash := $$(call hash,$$($(1)_cts_hash),)
+$(1)_final_hash := $$(call hash,$$($(1)_route_hash),$(common_final))
+$(1)_views_hash := $$(call hash,$$($(1)_final_hash),$(common_views))
+endef
+$(eval $(call route_hashes,scp_lane))
+$(eval $(call route_hashes,scp_top))
+
+.PHONY: scan cts route final views check-scan check-routed
+
+# Stitch the scan chains by location
+scan: $(call stamp,scan)
+
+$(call stamp,scan): $(call stamp,place)
+	@echo "== $(LEVEL): scan stitching"
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/scan_stitch.tcl RUN_LOG_NAME_STEM=3_9_scan
+	@touch $@
+
+# Build the clock tree, then repair setup and hold
+cts: $(call stamp,cts)
+
+$(call stamp,cts): $(call stamp,scan)
+	@echo "== $(LEVEL): clock tree"
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/clock.tcl RUN_LOG_NAME_STEM=4_1_cts
+	@touch $@
+
+# Route globally and in detail, repair antennas, then fill
+route: $(call stamp,route)
+
+$(call stamp,route): $(call stamp,cts)
+	@echo "== $(LEVEL): routing"
+	$(ORFS) do-route
+	@touch $@
+
+# Write the final database, its report and the GDS
+final: $(call stamp,final)
+
+$(call stamp,final): $(call stamp,route)
+	@echo "== $(LEVEL): final database and GDS"
+	$(ORFS) do-finish do-gds
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_report.tcl RUN_LOG_NAME_STEM=6_9_report
+	@mkdir -p build/$(LEVEL)
+	cp $(call results,$(LEVEL))/6_final.odb build/$(LEVEL)/final.odb
+	cp $(call results,$(LEVEL))/6_final.gds build/$(LEVEL)/final.gds
+	@touch $@
+
+# Write the routed level's views for the top, one corner a session
+views: $(call stamp,views)
+
+$(call stamp,views): $(call stamp,final)
+	@echo "== $(LEVEL): views of the routed level"
+	$(foreach corner,slow fast typ,$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+		RUN_LOG_NAME_STEM=6_9_views_$(corner) CORNERS=$(corner) &&) true
+	@mkdir -p build/$(LEVEL)/views
+	cp $(call results,$(LEVEL))/routed/* build/$(LEVEL)/views/
+	cp build/$(LEVEL)/final.gds build/$(LEVEL)/views/$(LEVEL).gds
+	@touch $@
+
+# Check the stitched chains, and the routed level against its plan
+check-scan: $(call stamp,scan)
+	CHECK_LEVEL=$(LEVEL) CHECK_DB=$(call results,$(LEVEL))/3_9_scan.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+check-routed: $(call stamp,final)
+	CHECK_LEVEL=$(LEVEL) CHECK_STAGE=routed CHECK_DB=build/$(LEVEL)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# sky130 reference netlists
+# The sky130 build is synthesized only, from the same RTL with the sky130 kit
+# wrappers.
+.PHONY: sky130 xcheck
+
+sky130:
+	@case "$(LEVEL)" in scp_lane|scp_top) ;; *) echo "LEVEL must be scp_lane or scp_top"; exit 1;; esac
+	@mkdir -p build/$(LEVEL)_sky130
+	@echo "== $(LEVEL): sky130 synthesis"
+	SKY130_LEVEL=$(LEVEL) SKY130_OUT=build/$(LEVEL)_sky130 \
+		yosys -q -l build/$(LEVEL)_sky130/synth.log -c scripts/synth_sky130.tcl
+
+# Four-state reset check
+# It runs on the IHP netlists that make synth writes for both levels, first on
+# a copy with one flop's reset tied off, which it must reject.
+xcheck:
+	@mkdir -p build/xcheck
+	@echo "== xcheck on a lane netlist with one flop's reset tied off, expecting a failure"
+	@if scripts/xcheck --fault | tee build/xcheck/fault.log; then \
+		echo "xcheck passed a flop without reset"; exit 1; fi
+	@grep -q "^XCHECK FAIL: unknown outputs" build/xcheck/fault.log || \
+		{ echo "xcheck failed, but not on an unknown output"; exit 1; }
+	@echo "xcheck rejected the flop without reset, as it must"
+	@echo "== xcheck on the IHP netlists"
+	scripts/xcheck

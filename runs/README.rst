@@ -66,5 +66,45 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - 0
      - not routed
      - 4,318,961
+   * - sky130-01
+     - 2beba42
+     - ``scp_lane`` (sky130hd)
+     - synthesis, netlist bench passed
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - no floorplan
+   * - sky130-01
+     - 2beba42
+     - ``scp_top`` (sky130hd)
+     - synthesis, netlist bench passed
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - no floorplan
+   * - route-01
+     - working copy after 2beba42
+     - ``scp_lane`` (3 taps)
+     - GDS, extracted
+     - -0.030
+     - -0.043
+     - -0.016 (fast)
+     - 0
+     - 0
+     - 840,503
+   * - route-02
+     - working copy after 2beba42
+     - ``scp_lane`` (3 taps)
+     - GDS, extracted
+     - +0.073
+     - 0.000
+     - +0.045 (fast)
+     - 0
+     - 0
+     - 840,503
 
-Records: synth-01.rst, place-01.rst, place-02.rst.
+Records: synth-01.rst, place-01.rst, place-02.rst, sky130-01.rst, route-01.rst, route-02.rst.

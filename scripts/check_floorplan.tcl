@@ -355,15 +355,230 @@ foreach group {scan_en test_mode scan_in scan_out} {
     result FAIL scan_ports "$group has $count bits, planned $expected"
   }
 }
-if { $flops > 0 && $scan_flops == $flops } {
-  result PASS scan_flops "all $flops flops are scan flops"
-} else {
-  result FAIL scan_flops "$scan_flops of $flops flops are scan flops"
+# Find the flops kept off the chains: the synchronizers' and any flop that drives a reset
+set sync_pattern [expr { [dict exists $settings SCAN_SYNC_PATTERN] ? [dict get $settings SCAN_SYNC_PATTERN] : "*_sync/stage*" }]
+set chain_limit [expr { [dict exists $settings SCAN_CHAIN_LIMIT] ? [dict get $settings SCAN_CHAIN_LIMIT] : 500 }]
+
+# Return the single-input cell's output net, or NULL for any other cell
+proc buffer_output { inst } {
+  set master [$inst getMaster]
+  if { [$master getType] != "CORE" || [$master isSequential] } {
+    return NULL
+  }
+  set inputs 0
+  set output NULL
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] in {POWER GROUND} } {
+      continue
+    }
+    if { [$iterm isOutputSignal] } {
+      set output [$iterm getNet]
+    } else {
+      incr inputs
+    }
+  }
+  return [expr { $inputs == 1 ? $output : "NULL" }]
 }
-if { $open_scan_pins == 0 } {
-  result PASS scan_chains "every scan flop is on a chain"
+
+# Collect the pins and ports that a net reaches through buffers and inverters,
+# each as {port name} or {pin iterm}
+proc reach { net } {
+  set found {}
+  set frontier [list $net]
+  while { [llength $frontier] > 0 } {
+    set next {}
+    foreach net $frontier {
+      if { $net == "NULL" } {
+        continue
+      }
+      foreach bterm [$net getBTerms] {
+        lappend found [list port [$bterm getName]]
+      }
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          continue
+        }
+        set output [buffer_output [$iterm getInst]]
+        if { $output != "NULL" } {
+          lappend next $output
+        } else {
+          lappend found [list pin $iterm]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+# Find the driver of a net through buffers and inverters, clock gates included
+proc source_of { net } {
+  for { set depth 0 } { $depth < 32 && $net != "NULL" } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] == "INPUT" } {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set through NULL
+    foreach pin {A CLK} {
+      if { [$inst findITerm $pin] != "NULL" } {
+        set through [$inst findITerm $pin]
+        break
+      }
+    }
+    if { $through == "NULL" || ([buffer_output $inst] == "NULL" && ![string match *lgcp* [[$inst getMaster] getName]]) } {
+      return ""
+    }
+    set net [$through getNet]
+  }
+  return ""
+}
+
+# Tell whether a flop's output reaches a reset pin through logic
+proc drives_reset { inst } {
+  set frontier [list [[$inst findITerm Q] getNet]]
+  for { set depth 0 } { $depth < 4 && [llength $frontier] > 0 } { incr depth } {
+    set next {}
+    foreach net $frontier {
+      if { $net == "NULL" } {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          continue
+        }
+        if { [[$iterm getMTerm] getName] == "RESET_B" } {
+          return 1
+        }
+        set master [[$iterm getInst] getMaster]
+        if { ![$master isSequential] && [$master getType] == "CORE" } {
+          foreach output [[$iterm getInst] getITerms] {
+            if { [$output isOutputSignal] } {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return 0
+}
+
+set kept_off {}
+set chain_flops {}
+set plain_flops 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { ![regexp {^sg13g2_s?df} $master] } {
+    continue
+  }
+  if { [string match $sync_pattern [$inst getName]] || [drives_reset $inst] } {
+    lappend kept_off $inst
+  } elseif { [string match sg13g2_sdf* $master] } {
+    lappend chain_flops $inst
+  } else {
+    incr plain_flops
+  }
+}
+if { $plain_flops == 0 && [llength $chain_flops] > 0 } {
+  result PASS scan_flops "[llength $chain_flops] scan flops, [llength $kept_off] synchronizer or reset flops kept off the chains"
 } else {
+  result FAIL scan_flops "$plain_flops flops outside the synchronizers are not scan flops"
+}
+
+# Trace each chain from its scan input to its scan output
+set stitched 0
+foreach inst $chain_flops {
+  if { [[$inst findITerm SCD] getNet] != "NULL" } {
+    incr stitched
+  }
+}
+if { $stitched == 0 } {
   result OPEN scan_chains "not stitched yet, $open_scan_pins scan data and enable pins open"
+} else {
+  set on_chain {}
+  set scan_en_net [[$block findBTerm scan_en] getNet]
+  for { set index 0 } { $index < $width } { incr index } {
+    set faults {}
+    set bterm [$block findBTerm "scan_in\[$index\]"]
+    set net [expr { $bterm == "NULL" ? "NULL" : [$bterm getNet] }]
+    set order {}
+    set end ""
+    while { $end == "" } {
+      set next {}
+      set ports {}
+      foreach found [reach $net] {
+        lassign $found kind object
+        if { $kind == "port" } {
+          if { [string match scan_out* $object] } {
+            lappend ports $object
+          }
+        } elseif { [[$object getMTerm] getName] == "SCD" } {
+          lappend next [$object getInst]
+        }
+      }
+      if { [llength $next] == 1 && [llength $ports] == 0 } {
+        set inst [lindex $next 0]
+        if { [dict exists $on_chain [$inst getName]] || [llength $order] > $chain_limit } {
+          lappend faults "loops back at [$inst getName]"
+          set end loop
+          break
+        }
+        dict set on_chain [$inst getName] $index
+        lappend order $inst
+        set net [[$inst findITerm Q] getNet]
+      } elseif { [llength $next] == 0 && [llength $ports] == 1 } {
+        set end [lindex $ports 0]
+      } else {
+        lappend faults "forks or stops after [llength $order] flops"
+        set end none
+      }
+    }
+    if { $end != "scan_out\[$index\]" } {
+      lappend faults "ends at $end, not scan_out\[$index\]"
+    }
+    if { [llength $order] > $chain_limit } {
+      lappend faults "[llength $order] flops, limit $chain_limit"
+    }
+
+    # Check each flop's clock, scan enable and role
+    set clocks {}
+    foreach inst $order {
+      dict set clocks [source_of [[$inst findITerm CLK] getNet]] 1
+      if { [source_of [[$inst findITerm SCE] getNet]] != "scan_en" } {
+        lappend faults "[$inst getName] shifts without scan_en"
+      }
+      if { $inst in $kept_off } {
+        lappend faults "[$inst getName] is a synchronizer or reset flop"
+      }
+    }
+    if { [dict size $clocks] != 1 || [dict keys $clocks] == "" } {
+      lappend faults "mixes clocks {[dict keys $clocks]}"
+    }
+    set text "scan_in\[$index\] to $end, [llength $order] flops, [join [dict keys $clocks] {, }]"
+    if { [llength $faults] == 0 } {
+      result PASS scan_chains $text
+    } else {
+      result FAIL scan_chains "$text: [join $faults {; }]"
+    }
+  }
+  set missing [expr { [llength $chain_flops] - [dict size $on_chain] }]
+  if { $missing == 0 } {
+    result PASS scan_chains "every scan flop is on a chain"
+  } else {
+    result FAIL scan_chains "$missing scan flops are on no chain"
+  }
 }
 
 # Pass an open item only while signoff/pending lists it

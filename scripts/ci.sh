@@ -50,6 +50,8 @@ step "lane: early sign-off on the placed database" \
     signoff_step build/ci/lane_early.log signoff/scp_lane.toml --early "$lane_placed" -j 8 --out build/signoff/ci_lane_early
 step "top: synthesis" \
     make --no-print-directory synth LEVEL=scp_top
+step "both levels: four-state reset check" \
+    make --no-print-directory xcheck
 step "top: early sign-off on the synthesized netlist" \
     signoff_step build/ci/top_early.log signoff/scp_top.toml --early build/scp_top/synth.v -j 8 --out build/signoff/ci_top_early
 

@@ -48,3 +48,24 @@ export MAX_ROUTING_LAYER = Metal5
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+
+# Scan
+# Chains are stitched after placement. The synchronizers' flops stay off them.
+export SCAN_CHAIN_LIMIT = 500
+export SCAN_SYNC_PATTERN = *_sync/stage*
+
+# Clock tree
+# The kit's fanout limit of 8 binds the tree as well, at the leaves through
+# the cluster size and along the trunk through the buffer distance.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 50
+export CTS_BUF_DISTANCE = 100
+# A hold margin of 0.05 ns left the SRAMs' address inputs 8 ps short at the
+# fast corner once the routed lane was extracted (run route-01).
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+# Fill goes in after detailed routing, so that antenna repair still finds
+# room for its diodes. It holds no decap cells, which break Metal1 spacing
+# (M1.b) on this kit.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
