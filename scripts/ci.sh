@@ -36,10 +36,10 @@ signoff_step() {
 mkdir -p build/ci
 lane_placed=build/flow/results/ihp-sg13g2/scp_lane/base/3_place.odb
 
-step "top: lock, design, bench, mutants" \
-    signoff_step build/ci/top_function.log signoff/scp_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_top
-step "lane: lock, design, bench, mutants" \
-    signoff_step build/ci/lane_function.log signoff/scp_lane.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_lane
+step "top: lock, design, bench, mutants, coverage" \
+    signoff_step build/ci/top_function.log signoff/scp_top.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci_top
+step "lane: lock, design, bench, mutants, coverage" \
+    signoff_step build/ci/lane_function.log signoff/scp_lane.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci_lane
 step "sky130 top: lock, design, bench, mutants" \
     signoff_step build/ci/top_sky130.log signoff/scp_top_sky130.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_top_sky130
 step "sky130 lane: lock, design, bench" \
