@@ -107,4 +107,15 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - 0
      - 840,503
 
-Records: synth-01.rst, place-01.rst, place-02.rst, sky130-01.rst, route-01.rst, route-02.rst.
+   * - signoff-01
+     - 2b54d17
+     - ``scp_lane``
+     - sign-off groups on route-02
+     - +0.206
+     - 0.000
+     - +0.051
+     - 0
+     - 0 (KLayout)
+     - 840,503
+
+Records: synth-01.rst, place-01.rst, place-02.rst, sky130-01.rst, route-01.rst, route-02.rst, signoff-01.rst.
