@@ -28,3 +28,14 @@ The routed lane of run route-02 was run through the sign-off command group by gr
 At the top, coverage is 99.1% of lines and 99.2% of branches. The two branches not reached are two ``elsif`` arms of the turn tracker's marker decode. The top's synthesized netlist passes gatesim from three random starts and from all ones.
 
 Every check of these groups passed. The equivalence and structure checks compare only the functional mode (``scan_en`` at 0). No scan shift simulation has been run.
+
+Whole run
+---------
+
+``signoff run signoff/scp_lane.toml --record -j 6`` then ran every check of the lane at once, at commit a8a808c, in 13.5 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS scp_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Its figures are in runs/signoff.csv, which later runs are held to. The lane is signed off by that run. The top is not, so the block as a whole is not.
