@@ -31,7 +31,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The lane re-registered the top's reset in a scan flop, whose Q follows the chain in shift and resets the lane mid-shift.
      - serious
      - ``scp_reset_sync`` in the lane with a ``test_mode`` bypass. No flop that drives a reset net is on a chain.
-     - scan shift simulation and the floorplan and scan check (both open until chains are stitched)
+     - ``make check-scan`` on the lane's stitched chains (no reset-driving or synchronizer flop on a chain). The scan shift simulation is still open.
    * - R5
      - A ring reset after the request entered the core's synchronizer cleared the held address and data, so the core wrote zeros to address 0. A core reset tore returned read data.
      - serious
@@ -61,12 +61,12 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The lane was sized at 54% before the tree and repairs, which add 15 to 20%. The strip was shorter than a table plus its band.
      - serious
      - 54% is measured on the routed lane, and the strip is about 250 um.
-     - the floorplan check on each routed lane (open until routing)
+     - ``make check-routed`` on the routed lane (54.5% in run route-02). The top's strip is 260.8 um (run place-02).
    * - R11
      - The early SRAM clock alone leaves address hold at -0.13 ns (slow) and -0.03 ns (fast) before OCV.
      - minor
      - Hold buffers planned on about 40 inputs of each store and 75 of each table.
-     - sign-off hold at slow and fast on every SRAM input (open until the clock tree)
+     - sign-off hold at slow and fast on the routed lane (+0.051 ns, run signoff-01). The top is open until its clock tree.
    * - R12
      - The top's TopMetal1 cannot run over the lanes, 77% of the die.
      - minor

@@ -136,3 +136,23 @@ To run one entry by hand, build with ``verilator --binary --timing --timescale 1
    obj_dir/Vscp_tb +test=turn_timing +seed=3 +period_ns=8.51
 
 ``+seed`` changes the signal, the table contents and the idle ring words. All twelve runs take about 3 s together on the RTL.
+
+Own checks
+----------
+
+The sign-off command judges the bench, coverage, mutants and the gate-level runs. The project adds these checks of its own, which CI runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it shows
+     - Seen to fail on
+   * - ``make xcheck``
+     - In a four-state Icarus simulation of the IHP netlists of both levels, with every flop starting at X, no output of the top is unknown once both resets have acted
+     - a copy of the lane netlist with one flop's reset tied off, which the target runs first and must reject
+   * - ``make check-floorplan``
+     - The placed lane keeps its outline, utilization band, keep-outs, pin sides, macro orientation, routing layers and scan flops. ``make check-scan`` and ``make check-routed`` also trace the stitched chains.
+     - a settings file with the wrong top routing layer (``make check-floorplan-bad``)
+
+A scan shift simulation through every chain, flat timing across both levels and the TopMetal2 spacing check are not written yet, and stand in the pending list.
