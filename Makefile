@@ -4,6 +4,8 @@ LEVEL ?= scp_lane
 NUM_CORES ?= 8
 export TMPDIR = /tmp
 
+PYTHON_EXE ?= python3
+
 SHELL := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := help
@@ -39,13 +41,17 @@ common_report = flow/common/report.tcl flow/common/image.tcl
 
 define level_hashes
 $(1)_synth_hash := $$(call hash,$(2),$$($(1)_rtl) $$($(1)_sdc) $(common_synth) flow/$(1)/config.mk)
-$(1)_floorplan_hash := $$(call hash,$$($(1)_synth_hash),$(common_floorplan) $$(wildcard flow/$(1)/*.tcl))
+$(1)_floorplan_hash := $$(call hash,$$($(1)_synth_hash),$(common_floorplan) $$(wildcard flow/$(1)/*.tcl) $(3))
 $(1)_place_hash := $$(call hash,$$($(1)_floorplan_hash),$(common_place))
 $(1)_report_hash := $$(call hash,$$($(1)_place_hash),$(common_report))
 $(1)_abstract_hash := $$(call hash,$$($(1)_place_hash),flow/common/abstract.tcl)
 endef
+# The top is placed from the routed lane's views, so their content is an
+# input of its floorplan. The GDS, which carries its write date, joins only
+# the final stage.
+lane_views = $(addprefix build/scp_lane/views/,scp_lane.lef $(foreach corner,slow typ fast,scp_lane_$(corner).lib))
 $(eval $(call level_hashes,scp_lane,))
-$(eval $(call level_hashes,scp_top,$(scp_lane_abstract_hash)))
+$(eval $(call level_hashes,scp_top,$(scp_lane_abstract_hash),$(lane_views)))
 
 STAGES = synth floorplan place report abstract
 stamp = $(STAMPS)/$(1).$($(LEVEL)_$(1)_hash)
@@ -60,6 +66,7 @@ endef
 
 help:
 	@echo "make ci                            the checks that CI runs"
+	@echo "make signoff                       every level to GDS, sign-off and the project's own checks"
 	@echo "make kit                           kit wrappers from the installed kits"
 	@echo "make synth|floorplan|place LEVEL=scp_lane|scp_top"
 	@echo "make ci-flow                       lane through placement, with the floorplan check"
@@ -68,6 +75,7 @@ help:
 	@echo "make check-scan|check-routed LEVEL=scp_lane      stitched chains and the routed level"
 	@echo "make sky130 LEVEL=...              sky130 reference netlist"
 	@echo "make xcheck                        four-state reset check of the IHP netlists"
+	@echo "make check-tm2|check-tm2-bad       TopMetal2 wide-line spacing on the top's GDS, and its bad case"
 
 kit:
 	tclsh scripts/map_kit.tcl
@@ -95,6 +103,8 @@ floorplan: $(call stamp,floorplan)
 
 $(call stamp,floorplan): | $(call stamp,synth)
 	$(call forget,2)
+	@if [ "$(LEVEL)" = scp_top ] && [ ! -e build/scp_lane/views/scp_lane.gds ]; then \
+		echo "The top needs the routed lane's views: run make views LEVEL=scp_lane first"; exit 1; fi
 	@echo "== $(LEVEL): floorplan"
 	$(ORFS) do-floorplan
 	@touch $@
@@ -135,6 +145,12 @@ $(call stamp,abstract): | $(call stamp,place)
 ci:
 	scripts/ci.sh
 
+# Every level to GDS, then the sign-off command and the project's own checks.
+# It takes hours, so it stays out of CI.
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh
+
 # The lane through placement, then its floorplan check
 ci-flow:
 	$(MAKE) --no-print-directory place LEVEL=scp_lane
@@ -172,11 +188,11 @@ define route_hashes
 $(1)_scan_hash := $$(call hash,$$($(1)_place_hash),$(common_scan))
 $(1)_cts_hash := $$(call hash,$$($(1)_scan_hash),$(common_cts))
 $(1)_route_hash := $$(call hash,$$($(1)_cts_hash),)
-$(1)_final_hash := $$(call hash,$$($(1)_route_hash),$(common_final))
+$(1)_final_hash := $$(call hash,$$($(1)_route_hash),$(common_final) $(2))
 $(1)_views_hash := $$(call hash,$$($(1)_final_hash),$(common_views))
 endef
 $(eval $(call route_hashes,scp_lane))
-$(eval $(call route_hashes,scp_top))
+$(eval $(call route_hashes,scp_top,build/scp_lane/views/scp_lane.gds))
 
 .PHONY: scan cts route final views check-scan check-routed
 
@@ -260,3 +276,23 @@ xcheck:
 	@echo "xcheck rejected the flop without reset, as it must"
 	@echo "== xcheck on the IHP netlists"
 	scripts/xcheck
+
+# TopMetal2 wide-line spacing (TM2.bR) on the top's GDS
+.PHONY: check-tm2 check-tm2-bad
+check-tm2:
+	$(PYTHON_EXE) scripts/check_tm2_spacing build/scp_top/final.gds --top scp_top --require-shapes
+
+# The check must reject the three generated pairs that break the rule,
+# among them a run of 50.005 um, and pass the pairs that keep it
+check-tm2-bad:
+	@mkdir -p build/tm2
+	$(PYTHON_EXE) tests/cases/tm2_spacing_bad.py build/tm2/cases
+	@echo "== check_tm2_spacing on tm2_spacing_bad.gds, expecting a failure"
+	@if $(PYTHON_EXE) scripts/check_tm2_spacing build/tm2/cases/tm2_spacing_bad.gds --top scp_top \
+		| tee build/tm2/bad.log; then echo "check_tm2_spacing passed wide lines 4 um apart"; exit 1; fi
+	@grep -q "^TM2 FAIL: 3 TM2.bR violations" build/tm2/bad.log && grep -q "run 50.005 um" build/tm2/bad.log || \
+		{ echo "check_tm2_spacing failed, but not on the three violating pairs"; exit 1; }
+	@echo "check_tm2_spacing rejected the violating pairs, as it must"
+	@echo "== check_tm2_spacing on the compliant pairs and a full-die grid"
+	$(PYTHON_EXE) scripts/check_tm2_spacing build/tm2/cases/tm2_spacing_good.gds --top scp_top --require-shapes
+	$(PYTHON_EXE) scripts/check_tm2_spacing build/tm2/cases/tm2_spacing_die.gds --top scp_top --require-shapes

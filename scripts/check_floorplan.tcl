@@ -514,10 +514,13 @@ if { $stitched == 0 } {
     set bterm [$block findBTerm "scan_in\[$index\]"]
     set net [expr { $bterm == "NULL" ? "NULL" : [$bterm getNet] }]
     set order {}
+    set blocks_passed {}
+    set clocks {}
     set end ""
     while { $end == "" } {
       set next {}
       set ports {}
+      set blocks {}
       foreach found [reach $net] {
         lassign $found kind object
         if { $kind == "port" } {
@@ -526,9 +529,29 @@ if { $stitched == 0 } {
           }
         } elseif { [[$object getMTerm] getName] == "SCD" } {
           lappend next [$object getInst]
+        } elseif { [[[$object getInst] getMaster] getType] == "BLOCK" && [regexp {^scan_in\[(\d+)\]$} [[$object getMTerm] getName] -> block_index] } {
+          lappend blocks [list [$object getInst] $block_index]
         }
       }
-      if { [llength $next] == 1 && [llength $ports] == 0 } {
+
+      # Follow a hardened block's own chain from its scan input to its scan output
+      if { [llength $blocks] == 1 && [llength $next] == 0 && [llength $ports] == 0 } {
+        lassign [lindex $blocks 0] block_inst block_index
+        set label "[$block_inst getName] chain $block_index"
+        if { $label in $blocks_passed } {
+          lappend faults "loops back at $label"
+          set end loop
+          break
+        }
+        lappend blocks_passed $label
+        dict set clocks [source_of [[$block_inst findITerm core_clk] getNet]] 1
+        set net [[$block_inst findITerm "scan_out\[$block_index\]"] getNet]
+        continue
+      }
+      if { [llength $blocks] > 0 } {
+        lappend faults "forks into a block after [llength $order] flops"
+        set end none
+      } elseif { [llength $next] == 1 && [llength $ports] == 0 } {
         set inst [lindex $next 0]
         if { [dict exists $on_chain [$inst getName]] || [llength $order] > $chain_limit } {
           lappend faults "loops back at [$inst getName]"
@@ -553,7 +576,6 @@ if { $stitched == 0 } {
     }
 
     # Check each flop's clock, scan enable and role
-    set clocks {}
     foreach inst $order {
       dict set clocks [source_of [[$inst findITerm CLK] getNet]] 1
       if { [source_of [[$inst findITerm SCE] getNet]] != "scan_en" } {
@@ -566,7 +588,11 @@ if { $stitched == 0 } {
     if { [dict size $clocks] != 1 || [dict keys $clocks] == "" } {
       lappend faults "mixes clocks {[dict keys $clocks]}"
     }
-    set text "scan_in\[$index\] to $end, [llength $order] flops, [join [dict keys $clocks] {, }]"
+    set text "scan_in\[$index\] to $end, [llength $order] flops"
+    if { [llength $blocks_passed] > 0 } {
+      append text ", through [join $blocks_passed {, }]"
+    }
+    append text ", [join [dict keys $clocks] {, }]"
     if { [llength $faults] == 0 } {
       result PASS scan_chains $text
     } else {

@@ -52,6 +52,8 @@ step "top: synthesis" \
     make --no-print-directory synth LEVEL=scp_top
 step "both levels: four-state reset check" \
     make --no-print-directory xcheck
+step "top: TopMetal2 spacing check on its bad case" \
+    make --no-print-directory check-tm2-bad
 step "top: early sign-off on the synthesized netlist" \
     signoff_step build/ci/top_early.log signoff/scp_top.toml --early build/scp_top/synth.v -j 8 --out build/signoff/ci_top_early
 

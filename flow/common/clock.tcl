@@ -37,7 +37,7 @@ estimate_parasitics -placement
 # 0.5 ns ahead, for address hold and a wider read window.
 set advance 0.5
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getType] != "BLOCK" } {
+  if { ![string match RM_IHPSG13_* [[$inst getMaster] getName]] } {
     continue
   }
   foreach iterm [$inst getITerms] {

@@ -13,10 +13,10 @@ lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 set halo_x [ord::microns_to_dbu $halo_x]
 set halo_y [ord::microns_to_dbu $halo_y]
 
-# Find the macros
+# Find the SRAMs
 set macros {}
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getType] == "BLOCK" } {
+  if { [string match RM_IHPSG13_* [[$inst getMaster] getName]] } {
     lappend macros $inst
   }
 }

@@ -156,11 +156,27 @@ foreach inst $kept_off {
 }
 
 # Share the chain ports among the domains, at most $chain_limit flops a chain,
-# and give the spare ports to the largest domain
+# and give the spare ports to the largest domain. Ports whose scan output is
+# already driven, such as a lane's chain at the top, are left as they are.
 set ports [lsort -dictionary [lmap bterm [$block getBTerms] {
   if { ![string match scan_in* [$bterm getName]] } { continue }
+  regsub {^scan_in} [$bterm getName] scan_out out_name
+  set out_net [[$block findBTerm $out_name] getNet]
+  set driven 0
+  if { $out_net != "NULL" } {
+    foreach iterm [$out_net getITerms] {
+      if { [$iterm isOutputSignal] && ![string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]] } {
+        set driven 1
+      }
+    }
+  }
+  if { $driven } { continue }
   $bterm getName
 }]]
+puts "Scan ports for this level's chains: [llength $ports]"
+if { [llength $ports] == 0 } {
+  utl::error FLW 923 "No free scan ports."
+}
 set needed 0
 dict for {domain flops} $domains {
   dict set chains_of $domain [expr { ([llength $flops] + $chain_limit - 1) / $chain_limit }]

@@ -8,11 +8,15 @@ export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.v)) \
                         $(sort $(wildcard $(PROJECT_ROOT)/rtl/kit/ihp/*.v))
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/scp_top_flow.sdc
 
-# Lane abstract, from the lane's placed database
-LANE_VIEWS = $(WORK_HOME)/results/$(PLATFORM)/scp_lane/base
+# Lane views
+# These are the routed lane's views once make views has written them, and
+# the placed lane's abstract before that, which serves synthesis alone.
+LANE_VIEWS = $(PROJECT_ROOT)/build/scp_lane/views
 export ADDITIONAL_LEFS += $(LANE_VIEWS)/scp_lane.lef
 export ADDITIONAL_SLOW_LIBS += $(LANE_VIEWS)/scp_lane_slow.lib
 export ADDITIONAL_FAST_LIBS += $(LANE_VIEWS)/scp_lane_fast.lib
+export ADDITIONAL_TYP_LIBS += $(LANE_VIEWS)/scp_lane_typ.lib
+export ADDITIONAL_GDS += $(LANE_VIEWS)/scp_lane.gds
 
 # Outline, derived from the lane's size
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/outline.tcl
@@ -27,3 +31,7 @@ export MACRO_PLACE_HALO = 2 2
 # inflation diverged (GPL-0305). The report's global route shows the congestion.
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# Routing
+# Diodes at the lanes' edges go in before global routing.
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/antenna.tcl

@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# Full build and sign-off
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+jobs=${SIGNOFF_JOBS:-8}
+
+# Run one step and count it
+step() {
+    local name=$1
+    shift
+    echo "== signoff: $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "== signoff: $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "== signoff: $name FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+# Run the sign-off command on one level and keep its verdict
+verdict() {
+    local config=$1
+    shift
+    local log=build/release/$(basename "$config" .toml).log
+    signoff run "$config" "$@" -j "$jobs" > "$log" 2>&1
+    local status=$?
+    tail -n 60 "$log"
+    [ $status -eq 0 ] && grep -q "^SIGNOFF PASS" "$log"
+}
+
+mkdir -p build/release
+
+# Build every level to GDS, the lane first, since the top reads its views
+step "lane: RTL to GDS and views" make --no-print-directory views LEVEL=scp_lane
+step "top: RTL to GDS" make --no-print-directory final LEVEL=scp_top
+step "lane: sky130 reference netlist" make --no-print-directory sky130 LEVEL=scp_lane
+step "top: sky130 reference netlist" make --no-print-directory sky130 LEVEL=scp_top
+
+# Run the sign-off command on every level, the lane before the top
+step "lane: sign-off" verdict signoff/scp_lane.toml --record
+step "top: sign-off" verdict signoff/scp_top.toml --record
+step "sky130 lane: sign-off" verdict signoff/scp_lane_sky130.toml
+step "sky130 top: sign-off" verdict signoff/scp_top_sky130.toml
+
+# Run the project's own checks
+step "lane: floorplan targets" make --no-print-directory check-routed LEVEL=scp_lane
+step "top: floorplan targets" make --no-print-directory check-routed LEVEL=scp_top
+step "both levels: four-state reset check" make --no-print-directory xcheck
+step "lane: scan shift" make --no-print-directory scan-shift LEVEL=scp_lane
+step "top: scan shift" make --no-print-directory scan-shift LEVEL=scp_top
+step "both levels: flat timing" make --no-print-directory flat-timing
+step "top: TopMetal2 spacing" make --no-print-directory check-tm2
+
+echo
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
