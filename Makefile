@@ -69,13 +69,15 @@ help:
 	@echo "make signoff                       every level to GDS, sign-off and the project's own checks"
 	@echo "make kit                           kit wrappers from the installed kits"
 	@echo "make synth|floorplan|place LEVEL=scp_lane|scp_top"
-	@echo "make ci-flow                       lane through placement, with the floorplan check"
+	@echo "make ci-flow                       lane through placement and scan, with the floorplan check"
 	@echo "make check-floorplan [LEVEL=...]   placed level against its floorplan and scan targets"
-	@echo "make scan|cts|route|final|views LEVEL=scp_lane   scan chains to GDS and the routed views"
+	@echo "make scan|cts|route|final|views LEVEL=...   scan chains to GDS and the routed views"
 	@echo "make check-scan|check-routed LEVEL=scp_lane      stitched chains and the routed level"
 	@echo "make sky130 LEVEL=...              sky130 reference netlist"
 	@echo "make xcheck                        four-state reset check of the IHP netlists"
 	@echo "make check-tm2|check-tm2-bad       TopMetal2 wide-line spacing on the top's GDS, and its bad case"
+	@echo "make scan-shift|scan-shift-bad LEVEL=...   scan shift simulation through every chain, and its bad cases"
+	@echo "make flat-timing|flat-timing-bad   flat timing of the top with the lane netlists, and its bad cases"
 
 kit:
 	tclsh scripts/map_kit.tcl
@@ -151,11 +153,11 @@ ci:
 signoff:
 	scripts/signoff.sh
 
-# The lane through placement, then its floorplan check
+# The lane through placement and scan stitching, then its floorplan check
 ci-flow:
 	$(MAKE) --no-print-directory place LEVEL=scp_lane
 	$(MAKE) --no-print-directory check-floorplan-bad LEVEL=scp_lane
-	$(MAKE) --no-print-directory check-floorplan LEVEL=scp_lane
+	$(MAKE) --no-print-directory check-scan LEVEL=scp_lane
 
 CHECK = CHECK_LEVEL=$(LEVEL) CHECK_DB=$(call results,$(LEVEL))/3_6_place_repair_timing.odb \
 	$(OPENROAD) scripts/check_floorplan.tcl
@@ -232,7 +234,8 @@ $(call stamp,final): $(call stamp,route)
 	cp $(call results,$(LEVEL))/6_final.gds build/$(LEVEL)/final.gds
 	@touch $@
 
-# Write the routed level's views for the top, one corner a session
+# Write the routed level's views, one corner a session: the lane's feed the
+# top, and the top's are the hand-off
 views: $(call stamp,views)
 
 $(call stamp,views): $(call stamp,final)
@@ -242,6 +245,10 @@ $(call stamp,views): $(call stamp,final)
 	@mkdir -p build/$(LEVEL)/views
 	cp $(call results,$(LEVEL))/routed/* build/$(LEVEL)/views/
 	cp build/$(LEVEL)/final.gds build/$(LEVEL)/views/$(LEVEL).gds
+	@# Netlist, parasitics and constraints for the hand-off
+	cp $(call results,$(LEVEL))/6_final.v build/$(LEVEL)/views/$(LEVEL).v
+	cp $(call results,$(LEVEL))/6_final.spef build/$(LEVEL)/views/$(LEVEL).spef
+	cp $(call results,$(LEVEL))/6_final.sdc build/$(LEVEL)/views/$(LEVEL).sdc
 	@touch $@
 
 # Check the stitched chains, and the routed level against its plan
@@ -296,3 +303,50 @@ check-tm2-bad:
 	@echo "== check_tm2_spacing on the compliant pairs and a full-die grid"
 	$(PYTHON_EXE) scripts/check_tm2_spacing build/tm2/cases/tm2_spacing_good.gds --top scp_top --require-shapes
 	$(PYTHON_EXE) scripts/check_tm2_spacing build/tm2/cases/tm2_spacing_die.gds --top scp_top --require-shapes
+
+# Scan shift simulation through every chain
+# It runs on the level's final netlist, and the top's run on the lane's too.
+# SCAN_LANE_NETLIST, SCAN_TOP_NETLIST, SCAN_LANE_CHAINS and SCAN_TOP_CHAINS
+# point it at other netlists and chain reports.
+.PHONY: scan-shift scan-shift-bad
+
+scan-shift:
+	@case "$(LEVEL)" in scp_lane|scp_top) ;; *) echo "LEVEL must be scp_lane or scp_top"; exit 1;; esac
+	scripts/scan_shift $(LEVEL)
+
+# The simulation must reject a broken chain link, naming the chain, and a
+# lane reset driven from a chain flop
+scan-shift-bad:
+	@case "$(LEVEL)" in scp_lane|scp_top) ;; *) echo "LEVEL must be scp_lane or scp_top"; exit 1;; esac
+	@mkdir -p build/scan_shift
+	@echo "== scan_shift on a $(LEVEL) netlist with one chain link broken, expecting a failure"
+	@if scripts/scan_shift --fault $(LEVEL) | tee build/scan_shift/$(LEVEL)_fault_link.log; then \
+		echo "scan_shift passed a broken chain"; exit 1; fi
+	@grep -q "^SCAN FAIL: 1 of [0-9]* chains wrong (chain [0-9]*)$$" build/scan_shift/$(LEVEL)_fault_link.log || \
+		{ echo "scan_shift failed, but not on the broken chain alone"; exit 1; }
+	@echo "== scan_shift on a $(LEVEL) netlist with the lane's reset taken from a chain flop, expecting a failure"
+	@if scripts/scan_shift --fault-reset $(LEVEL) | tee build/scan_shift/$(LEVEL)_fault_reset.log; then \
+		echo "scan_shift passed a reset driven from a chain"; exit 1; fi
+	@grep -q "^SCAN FAIL: .*reset nets left 1 in shift" build/scan_shift/$(LEVEL)_fault_reset.log || \
+		{ echo "scan_shift failed, but not on the reset nets"; exit 1; }
+	@echo "scan_shift rejected both faults, as it must"
+
+# Flat timing of the top with the lane netlists, every mode and corner
+.PHONY: flat-timing flat-timing-bad
+flat-timing:
+	scripts/flat_timing
+
+# The check must fail without a lane SPEF and with core_clk tightened
+flat-timing-bad:
+	@mkdir -p build/flat
+	@echo "== flat_timing without the SPEF of u_lane3, expecting a failure"
+	@if scripts/flat_timing --fault spef > build/flat/fault_spef.log 2>&1; then \
+		echo "flat_timing passed without a lane SPEF"; exit 1; fi
+	@grep "^FLAT FAIL: missing .*missing_u_lane3.spef" build/flat/fault_spef.log || \
+		{ echo "flat_timing failed, but not on the missing SPEF"; exit 1; }
+	@echo "== flat_timing with core_clk at 6.0 ns, expecting a failure"
+	@if scripts/flat_timing --fault period > build/flat/fault_period.log 2>&1; then \
+		echo "flat_timing passed core_clk at 6.0 ns"; exit 1; fi
+	@grep "^FLAT FAIL: func slow: setup WNS -" build/flat/fault_period.log || \
+		{ echo "flat_timing failed, but not on setup"; exit 1; }
+	@echo "flat_timing rejected both faults, as it must"

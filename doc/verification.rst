@@ -140,7 +140,7 @@ To run one entry by hand, build with ``verilator --binary --timing --timescale 1
 Own checks
 ----------
 
-The sign-off command judges the bench, coverage, mutants and the gate-level runs. The project adds these checks of its own, which CI runs.
+The sign-off command judges the bench, coverage, mutants and the gate-level runs. The project adds these checks of its own. CI runs ``make xcheck``, ``make check-floorplan`` and the bad case of ``make check-tm2``, and ``make signoff`` runs them all on the routed levels.
 
 .. list-table::
    :header-rows: 1
@@ -154,5 +154,14 @@ The sign-off command judges the bench, coverage, mutants and the gate-level runs
    * - ``make check-floorplan``
      - The placed lane keeps its outline, utilization band, keep-outs, pin sides, macro orientation, routing layers and scan flops. ``make check-scan`` and ``make check-routed`` also trace the stitched chains.
      - a settings file with the wrong top routing layer (``make check-floorplan-bad``)
+   * - ``make scan-shift LEVEL=...``
+     - In test mode a reset first clears every chain flop that has a reset. Then every chain of the level's final netlist, the lanes' chains included in the top's run, shifts a random pattern of its longest chain plus 32 bits and shows it at its output, delayed by exactly its reported length. No net on a flop's reset pin leaves 1 during the shift (R4).
+     - copies with two neighbouring flops' scan inputs swapped, and with the lane's reset taken from a chain flop (``make scan-shift-bad``)
+   * - ``make flat-timing``
+     - In sta, both levels' routed netlists and SPEFs, with every lane instance annotated, in ``func`` and ``shift`` at the slow and fast corners, one corner a session: setup and hold, the converter ports of each lane (R9), the paths across the lanes' edges and the ``core_clk`` insertion delay of each level
+     - a missing lane SPEF, and ``core_clk`` tightened to 6.0 ns (``make flat-timing-bad``)
+   * - ``make check-tm2``
+     - On the top's GDS, flattened and merged, every TopMetal2 line wider than 5 um keeps 5 um to its neighbours wherever they run side by side for more than 50 um (TM2.bR), straps and rings included
+     - generated pairs 4 um apart over 60 um and over 50.005 um (``make check-tm2-bad``)
 
-A scan shift simulation through every chain, flat timing across both levels and the TopMetal2 spacing check are not written yet, and stand in the pending list.
+The flat timing script uses the flow's single SPEF at both corners, where sign-off scales the capacitance for the slow and fast RC corners. The scan shift simulation asserts the resets only before shifting, since with the synchronizers bypassed in test mode a reset port clears the chains directly.

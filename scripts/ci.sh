@@ -3,25 +3,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
-
-# Run one step and count it
-step() {
-    local name=$1
-    shift
-    echo "== ci: $name"
-    local start=$SECONDS
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "== ci: $name passed in $((SECONDS - start)) s"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "== ci: $name FAILED in $((SECONDS - start)) s"
-    fi
-}
+label=ci
+source scripts/steps.sh
 
 # Print the last lines of a sign-off log and fail on a failing verdict
 signoff_step() {
@@ -44,7 +27,7 @@ step "sky130 top: lock, design, bench, mutants" \
     signoff_step build/ci/top_sky130.log signoff/scp_top_sky130.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_top_sky130
 step "sky130 lane: lock, design, bench" \
     signoff_step build/ci/lane_sky130.log signoff/scp_lane_sky130.toml --only lock,design,bench -j 8 --out build/signoff/ci_lane_sky130
-step "lane: flow through global placement and the floorplan check" \
+step "lane: flow through scan stitching and the floorplan check" \
     make --no-print-directory ci-flow
 step "lane: early sign-off on the placed database" \
     signoff_step build/ci/lane_early.log signoff/scp_lane.toml --early "$lane_placed" -j 8 --out build/signoff/ci_lane_early
@@ -57,9 +40,4 @@ step "top: TopMetal2 spacing check on its bad case" \
 step "top: early sign-off on the synthesized netlist" \
     signoff_step build/ci/top_early.log signoff/scp_top.toml --early build/scp_top/synth.v -j 8 --out build/signoff/ci_top_early
 
-echo
-for name in "${failures[@]}"; do
-    echo "failed: $name"
-done
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish

@@ -3,26 +3,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
+label=signoff
+source scripts/steps.sh
 jobs=${SIGNOFF_JOBS:-8}
-
-# Run one step and count it
-step() {
-    local name=$1
-    shift
-    echo "== signoff: $name"
-    local start=$SECONDS
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "== signoff: $name passed in $((SECONDS - start)) s"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "== signoff: $name FAILED in $((SECONDS - start)) s"
-    fi
-}
 
 # Run the sign-off command on one level and keep its verdict
 verdict() {
@@ -39,7 +22,7 @@ mkdir -p build/release
 
 # Build every level to GDS, the lane first, since the top reads its views
 step "lane: RTL to GDS and views" make --no-print-directory views LEVEL=scp_lane
-step "top: RTL to GDS" make --no-print-directory final LEVEL=scp_top
+step "top: RTL to GDS and the hand-off views" make --no-print-directory views LEVEL=scp_top
 step "lane: sky130 reference netlist" make --no-print-directory sky130 LEVEL=scp_lane
 step "top: sky130 reference netlist" make --no-print-directory sky130 LEVEL=scp_top
 
@@ -53,14 +36,11 @@ step "sky130 top: sign-off" verdict signoff/scp_top_sky130.toml
 step "lane: floorplan targets" make --no-print-directory check-routed LEVEL=scp_lane
 step "top: floorplan targets" make --no-print-directory check-routed LEVEL=scp_top
 step "both levels: four-state reset check" make --no-print-directory xcheck
+step "lane: scan shift on broken chains" make --no-print-directory scan-shift-bad LEVEL=scp_lane
 step "lane: scan shift" make --no-print-directory scan-shift LEVEL=scp_lane
 step "top: scan shift" make --no-print-directory scan-shift LEVEL=scp_top
+step "both levels: flat timing on its bad cases" make --no-print-directory flat-timing-bad
 step "both levels: flat timing" make --no-print-directory flat-timing
 step "top: TopMetal2 spacing" make --no-print-directory check-tm2
 
-echo
-for name in "${failures[@]}"; do
-    echo "failed: $name"
-done
-echo "signoff: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish

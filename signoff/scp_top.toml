@@ -1,6 +1,10 @@
 include = "signoff/scp_top.limits.toml"
 design = "designs/scp_top.json"
 
+# The top's GDS holds the four lanes in full, and its DRC decks ran past an
+# hour
+patience = 3
+
 [files]
 synth = "build/scp_top/synth.v"
 odb = "build/scp_top/final.odb"
@@ -112,4 +116,9 @@ reason = "the flow swaps in scan flops and stitches the chains to the scan ports
 
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload +ring_ns=40"
+
+# Outline at RTL freeze (2,960.16 x 1,481.76 um)
+[[goal]]
+figure = "die_area_um2"
+max = 4386247

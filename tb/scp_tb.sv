@@ -1915,7 +1915,8 @@ module scp_tb;
         random_state[STREAM_TEST] = 32'h9E3779B9 ^ (seed * 32'h01000193);
         random_state[STREAM_SIGNAL] = 32'h85EBCA6B ^ (seed * 32'h01000193);
         random_state[STREAM_RING] = 32'hC2B2AE35 ^ (seed * 32'h01000193);
-        ring_period = 6.9;
+        if (!$value$plusargs("ring_ns=%f", ring_period))
+            ring_period = 6.9;
         sweep_steps = 44;
         sweep_step = 10.0;
         if (!$value$plusargs("fast_ring_ns=%f", fast_ring_period))

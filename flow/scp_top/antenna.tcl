@@ -64,3 +64,6 @@ set_placement_padding -global \
 detailed_placement
 global_connect
 check_placement -verbose
+
+# Estimate the signal wires with the bus band's capacitance from here on
+source $::env(LEVEL_DIR)/rc.tcl

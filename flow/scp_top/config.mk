@@ -26,6 +26,12 @@ export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/outline.tcl
 export MACRO_PLACE_HALO = 2 2
 
 # Placement
+# Slew and capacitance are repaired with a margin, because the routed bus
+# band loads the long nets beyond their estimates (run route-03).
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0.1
+
 # Routability-driven placement is off: the lanes block Metal1 to Metal5 over
 # most of the die, the placer's congestion estimate saturates and its cell
 # inflation diverged (GPL-0305). The report's global route shows the congestion.
@@ -33,5 +39,9 @@ export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # Routing
-# Diodes at the lanes' edges go in before global routing.
+# Diodes at the lanes' edges go in before global routing, and the repair at
+# global routing estimates the signal wires with the bus band's capacitance.
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/antenna.tcl
+# The last slew, capacitance and setup misses are repaired on the routed top
+# before it is written.
+export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/eco.tcl
