@@ -164,4 +164,4 @@ The sign-off command judges the bench, coverage, mutants and the gate-level runs
      - On the top's GDS, flattened and merged, every TopMetal2 line wider than 5 um keeps 5 um to its neighbours wherever they run side by side for more than 50 um (TM2.bR), straps and rings included
      - generated pairs 4 um apart over 60 um and over 50.005 um (``make check-tm2-bad``)
 
-The flat timing script uses the flow's single SPEF at both corners, where sign-off scales the capacitance for the slow and fast RC corners. The scan shift simulation asserts the resets only before shifting, since with the synchronizers bypassed in test mode a reset port clears the chains directly.
+The flat timing script times each level's extracted SPEF with its capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, the RC corners that sign-off uses. The scan shift simulation asserts the resets only before shifting, since with the synchronizers bypassed in test mode a reset port clears the chains directly.

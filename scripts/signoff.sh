@@ -18,6 +18,17 @@ verdict() {
     [ $status -eq 0 ] && grep -q "^SIGNOFF PASS" "$log"
 }
 
+# The sky130 reference is synthesized only, so its layout checks stay on
+# the pending list and its run can at best be open
+reference() {
+    local config=$1
+    local log=build/release/$(basename "$config" .toml).log
+    signoff run "$config" -j "$jobs" > "$log" 2>&1
+    local status=$?
+    tail -n 60 "$log"
+    [ $status -eq 0 ] && grep -q "^SIGNOFF \(PASS\|OPEN\)" "$log"
+}
+
 mkdir -p build/release
 
 # Build every level to GDS, the lane first, since the top reads its views
@@ -29,8 +40,8 @@ step "top: sky130 reference netlist" make --no-print-directory sky130 LEVEL=scp_
 # Run the sign-off command on every level, the lane before the top
 step "lane: sign-off" verdict signoff/scp_lane.toml --record
 step "top: sign-off" verdict signoff/scp_top.toml --record
-step "sky130 lane: sign-off" verdict signoff/scp_lane_sky130.toml
-step "sky130 top: sign-off" verdict signoff/scp_top_sky130.toml
+step "sky130 lane: sign-off of the reference netlist" reference signoff/scp_lane_sky130.toml
+step "sky130 top: sign-off of the reference netlist" reference signoff/scp_top_sky130.toml
 
 # Run the project's own checks
 step "lane: floorplan targets" make --no-print-directory check-routed LEVEL=scp_lane

@@ -42,6 +42,3 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # Diodes at the lanes' edges go in before global routing, and the repair at
 # global routing estimates the signal wires with the bus band's capacitance.
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/antenna.tcl
-# The last slew, capacitance and setup misses are repaired on the routed top
-# before it is written.
-export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/eco.tcl
