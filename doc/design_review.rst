@@ -31,7 +31,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The lane re-registered the top's reset in a scan flop, whose Q follows the chain in shift and resets the lane mid-shift.
      - serious
      - ``scp_reset_sync`` in the lane with a ``test_mode`` bypass. No flop that drives a reset net is on a chain.
-     - ``make check-scan`` on the lane's stitched chains (no reset-driving or synchronizer flop on a chain). The scan shift simulation is still open.
+     - ``make check-scan`` on both levels' stitched chains (no reset-driving or synchronizer flop on a chain), and ``make scan-shift`` on the final netlists: 6 chains of 1,682 flops in the lane, 28 chains of 7,557 flops at the top, with no reset net moving during the shift
    * - R5
      - A ring reset after the request entered the core's synchronizer cleared the held address and data, so the core wrote zeros to address 0. A core reset tore returned read data.
      - serious
@@ -51,27 +51,27 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The bus band under the tables holds about 352 usable horizontal tracks for about 347 long wires beside the centre.
      - serious
      - Buses also on Metal5 over the tables, a strip of about 250 um.
-     - global route of the top at its first placement, congestion map in runs/
+     - global route of the top at its first placement (place-02, congestion map in runs/) and in the routed runs route-03 to route-05, each without overflow
    * - R9
      - A top share of 0.3 ns on the converter ports left no row for the port buffers.
      - serious
      - A 15 um band of top rows under the lanes. Top 0.5 ns, lane 6.03 ns at its pins.
-     - flat timing of the converter paths (open), the top's electrical check
+     - ``make flat-timing``: ``adc_sample`` setup +0.541 ns and ``dac_code`` setup +1.741 ns at the slow corner, hold at least +0.17 ns at the fast corner (run route-04); the top's electrical check
    * - R10
      - The lane was sized at 54% before the tree and repairs, which add 15 to 20%. The strip was shorter than a table plus its band.
      - serious
      - 54% is measured on the routed lane, and the strip is about 250 um.
-     - ``make check-routed`` on the routed lane (54.5% in run route-02). The top's strip is 260.8 um (run place-02).
+     - ``make check-routed`` on both routed levels: the lane at 54.5% (runs route-02 and route-03), the top 2,960 x 1,482 um (2.00:1) with channels of 30.2 um, and a strip of 260.8 um
    * - R11
      - The early SRAM clock alone leaves address hold at -0.13 ns (slow) and -0.03 ns (fast) before OCV.
      - minor
      - Hold buffers planned on about 40 inputs of each store and 75 of each table.
-     - sign-off hold at slow and fast on the routed lane (+0.051 ns, run signoff-01). The top is open until its clock tree.
+     - sign-off hold at slow and fast on the routed lane (+0.051 ns, run signoff-01) and top (+0.045 ns, run signoff-02)
    * - R12
      - The top's TopMetal1 cannot run over the lanes, 77% of the die.
      - minor
      - TopMetal1 only over the strip, the south band and the channels. TopMetal2 alone over the lanes.
-     - sign-off IR drop of the top and the TM2.bR spacing check (open until GDS)
+     - sign-off IR drop of the top (0.063%, run signoff-02), and ``make check-tm2`` on the top's GDS (the widest TopMetal2 line is 4 um, so no line falls under the rule)
    * - S1
      - With T = 2,002, Q = 500 and k = +(T - 4Q) = +2, the lane selects n - 1998 instead of n - 2002, an error of 2(T - 4Q) that vanishes only when T is a multiple of four.
      - serious

@@ -306,7 +306,7 @@ Clock gates (``scp_clock_gate``) stop registers that load less than every cycle:
 Floorplan
 ---------
 
-The outline follows the first synthesis at 3 taps (run place-02) and is fixed at RTL freeze.
+The outline follows the first synthesis at 3 taps (run place-02). It is fixed at RTL freeze, where the routed lane measures 54.5% (runs route-02 and route-03).
 
 .. list-table::
    :header-rows: 1
@@ -398,3 +398,30 @@ The plan's estimates were 16,000 cells a lane at 4 taps and 13,000 for the top's
 ``INTERP_TAPS`` is set to 3, the count nearest 15,000 cells a lane. A tap costs far more than the plan's 1,800 cells because each coefficient is a product of N - 1 terms of the fraction, so the coefficient multipliers grow as N(N - 2). The planned lane size is therefore 15,400 cells at 3 taps.
 
 The top's own logic is 4,200 cells, not 13,000. The tracker forms the drift term by accumulation, slot by slot, and needs no multiplier, the register file is 16 registers, and the exchange and broadcast are plain registers. The planned size of the top's own logic is corrected to 4,200 cells, and nothing was added to reach the old figure.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that lands runs route-03 and route-04. The full runs of both levels called for no change to it. Later RTL changes need a reason from a report, a review or a failing test, and each one reruns both levels to GDS.
+
+The outline at freeze is the one that 54% utilization of the routed lane gives. Both figures stand as goals on ``die_area_um2`` in the sign-off configurations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die width (um)
+     - Die height (um)
+     - Die area (um2)
+     - Measured in
+   * - ``scp_lane``
+     - 712.32
+     - 1,190.70
+     - 848,159
+     - route-02 and route-03, 54.5% utilization
+   * - ``scp_top``
+     - 2,960.16
+     - 1,481.76
+     - 4,386,247
+     - route-03, aspect ratio 2.00
+

@@ -106,7 +106,36 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - 0
      - 0
      - 840,503
-
+   * - route-03
+     - ced87f5
+     - ``scp_top``
+     - GDS, whole sign-off run
+     - -0.879
+     - -29
+     - +0.084
+     - 0
+     - 0 (KLayout)
+     - 4,318,961
+   * - route-04
+     - working copy before 67ae180
+     - ``scp_top``
+     - GDS, whole sign-off run
+     - +0.343
+     - 0.000
+     - +0.045
+     - 0
+     - 0 (KLayout)
+     - 4,318,961
+   * - route-05
+     - 67ae180
+     - ``scp_top``
+     - GDS, repair after routing
+     - -0.716 (flow)
+     - not judged
+     - +0.066 (flow)
+     - 0
+     - 0 (router)
+     - 4,318,961
    * - signoff-01
      - 2b54d17
      - ``scp_lane``
@@ -117,5 +146,17 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - 0
      - 0 (KLayout)
      - 840,503
+   * - signoff-02
+     - ced87f5, 67ae180
+     - ``scp_lane``, ``scp_top``
+     - whole sign-off runs, own checks
+     - lane +0.206, top +0.343
+     - 0.000
+     - lane +0.051, top +0.045
+     - 0
+     - 0 (KLayout)
+     - 840,503 and 4,318,961
 
-Records: synth-01.rst, place-01.rst, place-02.rst, sky130-01.rst, route-01.rst, route-02.rst, signoff-01.rst.
+Records: synth-01.rst, place-01.rst, place-02.rst, sky130-01.rst, route-01.rst, route-02.rst, signoff-01.rst, route-03.rst, route-04.rst, route-05.rst, signoff-02.rst.
+
+Timing from route-03 on is sign-off's, with the capacitance of the slow and fast RC corners, except where the table says the flow's. Hold is the worst of the slow and fast corners.
