@@ -140,7 +140,7 @@ To run one entry by hand, build with ``verilator --binary --timing --timescale 1
 Own checks
 ----------
 
-The sign-off command judges the bench, coverage, mutants and the gate-level runs. The project adds these checks of its own. CI runs ``make xcheck``, ``make check-floorplan`` and the bad case of ``make check-tm2``, and ``make signoff`` runs them all on the routed levels.
+The sign-off command judges the bench, coverage, mutants and the gate-level runs. The project adds these checks of its own. CI runs ``make xcheck``, ``make check-scan`` on the placed lane and the bad cases of ``make check-floorplan`` and ``make check-tm2``, and ``make signoff`` runs them all on the routed levels.
 
 .. list-table::
    :header-rows: 1

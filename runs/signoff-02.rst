@@ -60,4 +60,18 @@ The project's own checks on the same layouts:
    * - the bad cases of scan shift, flat timing and TM2
      - each rejected, as it must
 
+Repeat on the committed flow
+----------------------------
+
+At commit a0e5881, with the repair after routing taken out, ``make views LEVEL=scp_top`` rebuilt the top from synthesis. Its routed report was identical to route-04's, line for line. The two runs on it gave:
+
+.. code-block:: text
+
+   signoff run signoff/scp_lane.toml -j 6
+   SIGNOFF PASS scp_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff run signoff/scp_top.toml --record -j 8
+   SIGNOFF OPEN scp_top (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, faults, record
+
+The lane's 30 checks include the goal on its die area, and the top's run took 50 minutes. Only the electrical misses above remain open, and they are on the pending list.
+
 Not run: ``make signoff`` as one run from a clean checkout. Its steps were run one at a time on the committed scripts.
