@@ -20,3 +20,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
+
+# Outline at RTL freeze: 712.32 x 1,190.70 um, at 54% utilization when routed
+[[goal]]
+figure = "die_area_um2"
+max = 848160

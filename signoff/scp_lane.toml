@@ -123,8 +123,3 @@ workload = "test=workload"
 what = "unread_input"
 names = ["history_in[12]", "history_in[13]", "history_in[14]", "history_in[15]", "history_in[28]", "history_in[29]", "history_in[30]", "history_in[31]", "history_in[44]", "history_in[45]", "history_in[46]", "history_in[47]", "history_in[60]", "history_in[61]", "history_in[62]", "history_in[63]"]
 reason = "The history store holds the 12-bit sample sign-extended to 16 bits, so bits 15:12 of each lane's word copy bit 11 and the window reads bits 11:0 alone."
-
-# Outline at RTL freeze (712.32 x 1,190.70 um)
-[[goal]]
-figure = "die_area_um2"
-max = 848160

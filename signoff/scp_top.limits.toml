@@ -90,3 +90,8 @@ min = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 11
+
+# Outline at RTL freeze: 2,960.16 x 1,481.76 um, a 2:1 rectangle
+[[goal]]
+figure = "die_area_um2"
+max = 4386247

@@ -117,8 +117,3 @@ reason = "the flow swaps in scan flops and stitches the chains to the scan ports
 [power]
 mode = "func"
 workload = "test=workload +ring_ns=40"
-
-# Outline at RTL freeze (2,960.16 x 1,481.76 um)
-[[goal]]
-figure = "die_area_um2"
-max = 4386247
