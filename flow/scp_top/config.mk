@@ -39,6 +39,8 @@ export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # Routing
-# Diodes at the lanes' edges go in before global routing, and the repair at
-# global routing estimates the signal wires with the bus band's capacitance.
+# Diodes at the lanes' edges go in before global routing. From there on the
+# estimates take the wire capacitance that extraction gives, and the repair is
+# repeated on the final global routes.
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/antenna.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route_repair.tcl

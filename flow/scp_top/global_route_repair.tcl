@@ -1,0 +1,44 @@
+# Repair after global routing
+
+# The stock stage repairs slew and capacitance once, then legalizes the new
+# buffers, repairs timing, repairs antennas and routes the changed nets again.
+# Buffers that the legalizer moves far, and nets rerouted round the crowded bus
+# band, come out of that sequence with loads that nobody checks again (run
+# route-04: two exchange words detoured through the lane channels to the south
+# edge, 3.5 times their bounding box). Repeat the repair on the new global
+# routes until no pin is over its limit.
+proc report_electrical { label } {
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  puts "Global route $label: $slew pins over the slew limit, $capacitance over the capacitance limit"
+  return [expr { $slew + $capacitance }]
+}
+
+estimate_parasitics -global_routing
+report_electrical "before the extra repair"
+for { set ::repair_round 1 } { $::repair_round <= 3 } { incr ::repair_round } {
+  repair_design_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  if { [report_electrical "after repair round $::repair_round"] == 0 } {
+    break
+  }
+}
+
+# Recover setup and hold without taking out the new buffers
+set ::env(SKIP_BUFFER_REMOVAL) 1
+repair_timing_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# Keep the final estimate for comparison with extraction
+estimate_parasitics -global_routing -spef_file $::env(RESULTS_DIR)/5_1_grt_estimate.spef
+report_electrical "after the timing repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# The router reads the guides from the database
+write_guides $::env(RESULTS_DIR)/route.guide
