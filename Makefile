@@ -78,6 +78,7 @@ help:
 	@echo "make check-tm2|check-tm2-bad       TopMetal2 wide-line spacing on the top's GDS, and its bad case"
 	@echo "make scan-shift|scan-shift-bad LEVEL=...   scan shift simulation through every chain, and its bad cases"
 	@echo "make flat-timing|flat-timing-bad   flat timing of the top with the lane netlists, and its bad cases"
+	@echo "make check-views|check-views-bad LEVEL=...   the level's hand-off views against each other, and the bad case"
 
 kit:
 	tclsh scripts/map_kit.tcl
@@ -184,7 +185,7 @@ check-floorplan-bad:
 common_scan = flow/common/scan_stitch.tcl
 common_cts = flow/common/clock.tcl flow/common/detour.tcl
 common_final = flow/common/route_report.tcl
-common_views = flow/common/views.tcl
+common_views = flow/common/views.tcl flow/common/mode_sdc.tcl $(wildcard constraints/*)
 
 define route_hashes
 $(1)_scan_hash := $$(call hash,$$($(1)_place_hash),$(common_scan))
@@ -240,15 +241,16 @@ views: $(call stamp,views)
 
 $(call stamp,views): $(call stamp,final)
 	@echo "== $(LEVEL): views of the routed level"
+	rm -rf $(call results,$(LEVEL))/routed build/$(LEVEL)/views
 	$(foreach corner,slow fast typ,$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
 		RUN_LOG_NAME_STEM=6_9_views_$(corner) CORNERS=$(corner) &&) true
+	$(foreach mode,func shift,$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/mode_sdc.tcl \
+		RUN_LOG_NAME_STEM=6_9_sdc_$(mode) CORNERS=slow VIEWS_MODE=$(mode) &&) true
 	@mkdir -p build/$(LEVEL)/views
 	cp $(call results,$(LEVEL))/routed/* build/$(LEVEL)/views/
 	cp build/$(LEVEL)/final.gds build/$(LEVEL)/views/$(LEVEL).gds
-	@# Netlist, parasitics and constraints for the hand-off
-	cp $(call results,$(LEVEL))/6_final.v build/$(LEVEL)/views/$(LEVEL).v
-	cp $(call results,$(LEVEL))/6_final.spef build/$(LEVEL)/views/$(LEVEL).spef
-	cp $(call results,$(LEVEL))/6_final.sdc build/$(LEVEL)/views/$(LEVEL).sdc
+	@# Parasitics of each corner, with the capacitance scaled as the views read it
+	$(foreach corner,slow typ fast,cp $(call results,$(LEVEL))/6_9_views_$(corner).spef build/$(LEVEL)/views/$(LEVEL)_$(corner).spef &&) true
 	@touch $@
 
 # Check the stitched chains, and the routed level against its plan
@@ -350,3 +352,30 @@ flat-timing-bad:
 	@grep "^FLAT FAIL: func slow: setup WNS -" build/flat/fault_period.log || \
 		{ echo "flat_timing failed, but not on setup"; exit 1; }
 	@echo "flat_timing rejected both faults, as it must"
+
+# Views check
+# It holds a level's LEF, Liberty corners and netlist to the same pins, the
+# LEF's size to the routed die, and the GDS to one top cell of the level.
+.PHONY: check-views check-views-bad
+VIEWS_CHECK = build/views_check
+
+check-views:
+	@case "$(LEVEL)" in scp_lane|scp_top) ;; *) echo "LEVEL must be scp_lane or scp_top"; exit 1;; esac
+	@mkdir -p $(VIEWS_CHECK)
+	$(PYTHON_EXE) scripts/check_views $(LEVEL) | tee $(VIEWS_CHECK)/$(LEVEL).log
+
+# The check must fail on a copy of the views whose LEF has lost scan_en.
+# The other views are linked, not copied, since the top's GDS is 50 MB.
+check-views-bad:
+	@case "$(LEVEL)" in scp_lane|scp_top) ;; *) echo "LEVEL must be scp_lane or scp_top"; exit 1;; esac
+	@rm -rf $(VIEWS_CHECK)/bad_$(LEVEL)
+	@mkdir -p $(VIEWS_CHECK)/bad_$(LEVEL)
+	@for view in build/$(LEVEL)/views/*; do ln -s $(CURDIR)/$$view $(VIEWS_CHECK)/bad_$(LEVEL)/; done
+	@rm $(VIEWS_CHECK)/bad_$(LEVEL)/$(LEVEL).lef
+	sed '/^  PIN scan_en$$/,/^  END scan_en$$/d' build/$(LEVEL)/views/$(LEVEL).lef > $(VIEWS_CHECK)/bad_$(LEVEL)/$(LEVEL).lef
+	@echo "== check_views on $(LEVEL) views whose LEF lacks scan_en, expecting a failure"
+	@if $(PYTHON_EXE) scripts/check_views --views $(VIEWS_CHECK)/bad_$(LEVEL) $(LEVEL) | tee $(VIEWS_CHECK)/$(LEVEL)_bad.log; then \
+		echo "check_views passed a LEF without scan_en"; exit 1; fi
+	@grep -q "^VIEWS FAIL: $(LEVEL): pin scan_en is missing from $(LEVEL).lef " $(VIEWS_CHECK)/$(LEVEL)_bad.log || \
+		{ echo "check_views failed, but not on scan_en"; exit 1; }
+	@echo "check_views rejected the missing pin, as it must"

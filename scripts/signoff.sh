@@ -29,19 +29,27 @@ reference() {
     [ $status -eq 0 ] && grep -q "^SIGNOFF \(PASS\|OPEN\)" "$log"
 }
 
+# Both sky130 reference netlists and their sign-off runs
+sky130_reference() {
+    make --no-print-directory sky130 LEVEL=scp_lane &&
+        make --no-print-directory sky130 LEVEL=scp_top &&
+        reference signoff/scp_lane_sky130.toml &&
+        reference signoff/scp_top_sky130.toml
+}
+
 mkdir -p build/release
+beside_dir=build/release
 
-# Build every level to GDS, the lane first, since the top reads its views
+# Build the lane first, since the top reads its views
 step "lane: RTL to GDS and views" make --no-print-directory views LEVEL=scp_lane
-step "top: RTL to GDS and the hand-off views" make --no-print-directory views LEVEL=scp_top
-step "lane: sky130 reference netlist" make --no-print-directory sky130 LEVEL=scp_lane
-step "top: sky130 reference netlist" make --no-print-directory sky130 LEVEL=scp_top
 
-# Run the sign-off command on every level, the lane before the top
-step "lane: sign-off" verdict signoff/scp_lane.toml --record
+# Sign off the lane and the sky130 reference while the top is built. The top's
+# sign-off reads the lane's report, so it waits for them.
+jobs=4 step_beside "lane: sign-off" verdict signoff/scp_lane.toml --record
+jobs=4 step_beside "sky130: reference netlists and their sign-off" sky130_reference
+step "top: RTL to GDS and the hand-off views" make --no-print-directory views LEVEL=scp_top
+join_steps
 step "top: sign-off" verdict signoff/scp_top.toml --record
-step "sky130 lane: sign-off of the reference netlist" reference signoff/scp_lane_sky130.toml
-step "sky130 top: sign-off of the reference netlist" reference signoff/scp_top_sky130.toml
 
 # Run the project's own checks
 step "lane: floorplan targets" make --no-print-directory check-routed LEVEL=scp_lane
@@ -53,5 +61,8 @@ step "top: scan shift" make --no-print-directory scan-shift LEVEL=scp_top
 step "both levels: flat timing on its bad cases" make --no-print-directory flat-timing-bad
 step "both levels: flat timing" make --no-print-directory flat-timing
 step "top: TopMetal2 spacing" make --no-print-directory check-tm2
+step "lane: views check on its bad case" make --no-print-directory check-views-bad LEVEL=scp_lane
+step "lane: views check" make --no-print-directory check-views LEVEL=scp_lane
+step "top: views check" make --no-print-directory check-views LEVEL=scp_top
 
 finish

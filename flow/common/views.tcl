@@ -9,16 +9,54 @@ set channel [open $::env(RESULTS_DIR)/6_9_views.sdc w]
 puts $channel [join $constraints "\n"]
 close $channel
 
+# Scale the extracted capacitance to the corner, as sign-off does: 1.12 at the
+# slow corner and 0.88 at the fast one. Unscaled, the slow view made the
+# lane's outputs 0.6 ns earlier than flat timing (run route-04).
+set corner $::env(CORNERS)
+set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+set spef $::env(RESULTS_DIR)/6_9_views_$corner.spef
+set input [open $::env(RESULTS_DIR)/6_final.spef]
+set output [open $spef w]
+set scaled 0
+while { [gets $input line] >= 0 } {
+  if { !$scaled && $line == "*C_UNIT 1 PF" } {
+    set line "*C_UNIT $scale PF"
+    set scaled 1
+  }
+  puts $output $line
+}
+close $input
+close $output
+if { !$scaled } {
+  error "6_final.spef has no *C_UNIT 1 PF line to scale"
+}
+
 # Load one corner alone (CORNERS) with the extracted parasitics
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_9_views.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $spef
 
 # Write this corner's timing view and the abstract LEF
-set corner $::env(CORNERS)
 set name $::env(DESIGN_NAME)
 set folder $::env(RESULTS_DIR)/routed
 file mkdir $folder
 write_timing_model -library_name ${name}_$corner -cell_name $name $folder/${name}_$corner.lib
 write_abstract_lef -bloat_occupied_layers $folder/$name.lef
+
+# Write the hand-off netlist once, with the antenna diodes that the GDS holds,
+# so that the chip's LVS finds them. Fill, taps and decaps have no signal pin
+# and stay out.
+if { $corner == "slow" } {
+  set physical {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      set signal_pins [lsearch -all -inline -not -exact \
+        [lmap mterm [$master getMTerms] { $mterm getSigType }] POWER]
+      if { [lsearch -all -inline -not -exact $signal_pins GROUND] == {} } {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $folder/$name.v
+}

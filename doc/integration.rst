@@ -1,0 +1,717 @@
+SCP integration notes
+=====================
+
+``scp_top`` is the hardened SCP block in IHP SG13G2. It holds the four lane partitions, the two coefficient tables and the top's own logic. The top's signal wires run on Metal2 to Metal5 and its supply on TopMetal1 and TopMetal2. You place it in the chip as one hard macro. What it does at its ports is given in *SCP interface*, and its function, floorplan and clocking in *SCP specification*.
+
+The block is not signed off, and the items that remain open are listed at the end. The figures in these notes come from the top's layout of run route-04, whose routed report the flow repeated line for line at commit a0e5881, from the sign-off runs of run signoff-02 on that layout and on the lane's layout of run route-02, and from the flat timing of route-04. Every table is printed by ``scripts/integration_figures``, which reads the build folder and repeats the clock measurements in sta, so the tables can be refreshed after the final run.
+
+Hand-off set
+------------
+
+``make views LEVEL=scp_top`` writes the views of the routed top to ``build/scp_top/views``, each Liberty corner in an OpenROAD session of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``scp_top.gds``
+     - Layout with the four lanes and the SRAM macros in full, one top cell ``scp_top``
+   * - ``scp_top.lef``
+     - Abstract with the outline, the signal pins, the TopMetal2 supply pins and an obstruction on every layer
+   * - ``scp_top_slow.lib``, ``scp_top_typ.lib``, ``scp_top_fast.lib``
+     - Timing model at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C
+   * - ``scp_top.v``
+     - Netlist of the routed top, which instantiates ``scp_lane`` four times without defining it
+   * - ``scp_top_slow.spef``, ``scp_top_typ.spef``, ``scp_top_fast.spef``
+     - Parasitics of the top's own nets, with the extracted capacitance scaled by 1.12, 1.0 and 0.88 for the RC corner of each, as sign-off times it
+   * - ``scp_top_func.sdc``, ``scp_top_shift.sdc``
+     - Constraints of the functional and the scan shift mode, written from the routed database, so that each port budget names its reference register
+
+The constraints by mode are also kept as sources in ``constraints/``, and the remapped macros and clock cells in *Kit remapping*.
+
+A chip that places the lanes itself uses the lane's own set, which ``make views LEVEL=scp_lane`` writes to ``build/scp_lane/views`` with the same files for ``scp_lane``. That set is optional, except for two files: the top's netlist leaves ``scp_lane`` undefined, so a gate-level simulation, an LVS netlist or a flat timing run of the top also needs ``scp_lane.v`` and the lane's SPEF.
+
+``make check-views LEVEL=scp_top`` holds the set together before you take it. It checks that the LEF, the three Liberty corners and the netlist name the same ports with the same directions and bus ranges, that the LEF's size is the routed die, and that the GDS holds exactly one top cell, ``scp_top``. It passes on the views of both levels, the lane's from run route-02 and the top's from run route-04.
+
+Outline and pins
+----------------
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Size (um)
+     - 2,960.16 x 1,481.76
+   * - Layers blocked over the whole outline
+     - Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2
+
+Every signal pin is 0.21 x 0.84 um at the die edge, on Metal4 on the south and north edges and on Metal3 on the west and east edges. Lane j's converter bits lie directly below lane j, the ring pins in the east part of the north edge and the test pins at the north end of the east edge. Pin positions are the centres of the pins, measured from the block's origin at its south-west corner.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Interface
+     - Port
+     - Dir
+     - Pins
+     - Edge
+     - Layer
+     - Centre along the edge (um)
+   * - Converter
+     - ``adc_sample[11:0]``
+     - input
+     - 12
+     - south
+     - Metal4
+     - 425.76 to 480.96
+   * - Converter
+     - ``adc_sample[23:12]``
+     - input
+     - 12
+     - south
+     - Metal4
+     - 1,168.32 to 1,223.52
+   * - Converter
+     - ``adc_sample[35:24]``
+     - input
+     - 12
+     - south
+     - Metal4
+     - 1,910.88 to 1,966.08
+   * - Converter
+     - ``adc_sample[47:36]``
+     - input
+     - 12
+     - south
+     - Metal4
+     - 2,653.44 to 2,708.64
+   * - Converter
+     - ``dac_code[13:0]``
+     - output
+     - 14
+     - south
+     - Metal4
+     - 27.36 to 396.96
+   * - Converter
+     - ``dac_code[27:14]``
+     - output
+     - 14
+     - south
+     - Metal4
+     - 769.92 to 1,139.52
+   * - Converter
+     - ``dac_code[41:28]``
+     - output
+     - 14
+     - south
+     - Metal4
+     - 1,512.48 to 1,882.08
+   * - Converter
+     - ``dac_code[55:42]``
+     - output
+     - 14
+     - south
+     - Metal4
+     - 2,255.04 to 2,624.64
+   * - Core clock and reset
+     - ``core_clk``
+     - input
+     - 1
+     - south
+     - Metal4
+     - 1,478.88
+   * - Core clock and reset
+     - ``core_rst_n``
+     - input
+     - 1
+     - south
+     - Metal4
+     - 1,480.80
+   * - Turn marker
+     - ``turn_marker``
+     - input
+     - 1
+     - west
+     - Metal3
+     - 1,283.10
+   * - Register ring
+     - ``ring_clk``
+     - input
+     - 1
+     - north
+     - Metal4
+     - 2,295.36
+   * - Register ring
+     - ``ring_rst_n``
+     - input
+     - 1
+     - north
+     - Metal4
+     - 2,313.12
+   * - Register ring
+     - ``ring_in_data[15:0]``
+     - input
+     - 16
+     - north
+     - Metal4
+     - 2,349.12 to 2,618.40
+   * - Register ring
+     - ``ring_in_frame``
+     - input
+     - 1
+     - north
+     - Metal4
+     - 2,331.36
+   * - Register ring
+     - ``ring_out_data[15:0]``
+     - output
+     - 16
+     - north
+     - Metal4
+     - 2,654.40 to 2,923.20
+   * - Register ring
+     - ``ring_out_frame``
+     - output
+     - 1
+     - north
+     - Metal4
+     - 2,636.16
+   * - Test
+     - ``scan_en``
+     - input
+     - 1
+     - east
+     - Metal3
+     - 1,225.14
+   * - Test
+     - ``test_mode``
+     - input
+     - 1
+     - east
+     - Metal3
+     - 1,229.34
+   * - Test
+     - ``scan_in[27:0]``
+     - input
+     - 28
+     - east
+     - Metal3
+     - 1,233.54 to 1,345.68
+   * - Test
+     - ``scan_out[27:0]``
+     - output
+     - 28
+     - east
+     - Metal3
+     - 1,349.88 to 1,462.02
+
+The top's own signal wires run on Metal2 to Metal5. You can route nothing over the block, because the abstract blocks Metal1 to TopMetal2 over the whole outline and TopMetal2 is the kit's top metal. Your signals and your grid therefore go around it.
+
+.. list-table:: Signal wire length by layer
+   :header-rows: 1
+
+   * - Layer
+     - Top's own wires (um)
+   * - Metal1
+     - 0
+   * - Metal2
+     - 180,570
+   * - Metal3
+     - 557,217
+   * - Metal4
+     - 127,395
+   * - Metal5
+     - 364,235
+   * - TopMetal1
+     - 0
+   * - TopMetal2
+     - 0
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``. Both are pins on horizontal TopMetal2 straps that cross the block from x = 7.68 um to 2,952.48 um. Inside the block the TopMetal2 straps feed the top's TopMetal1 straps over the north strip, the south band and the channels, and each lane's TopMetal1 straps, which are the lane's supply pins. Metal5 straps cross the SRAMs' Metal4 supply pins, and the standard cells sit on Metal1 rails.
+
+.. list-table:: Supply straps
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Direction
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - First to last (um)
+     - Extent (um)
+   * - VDD
+     - TopMetal2
+     - horizontal
+     - 73
+     - 4.00
+     - 20.00
+     - 14.56 to 1,454.56
+     - 7.68 to 2,952.48
+   * - VSS
+     - TopMetal2
+     - horizontal
+     - 74
+     - 4.00
+     - 20.00
+     - 7.56 to 1,467.56
+     - 7.68 to 2,952.48
+
+No layer lies above TopMetal2, so your grid can reach the straps only at their ends. Join every strap at both ends, on the west and the east edge, with a TopMetal2 extension of the strap's own width across the edge to your grid outside the outline.
+
+The specification's static IR-drop limit is 3% per rail for the two levels together, shared as 1.5% for the lane and 1.5% for the top, because their drops add. Sign-off measured the drop below at the workload's power (136 mW at the typical corner), with each net fed over the whole length of every TopMetal2 strap. It therefore holds where your grid keeps the straps at the supply along their length.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+
+   * - Level
+     - Net
+     - Drop
+     - Drop (mV)
+     - Limit
+   * - scp_lane
+     - VSS
+     - 0.042%
+     - 0.507 mV
+     - 1.5%
+   * - scp_lane
+     - VDD
+     - 0.068%
+     - 0.819 mV
+     - 1.5%
+   * - scp_top
+     - VDD
+     - 0.059%
+     - 0.713 mV
+     - 1.5%
+   * - scp_top
+     - VSS
+     - 0.063%
+     - 0.753 mV
+     - 1.5%
+   * - both levels
+     - VDD
+     - 0.128%
+     - 
+     - 3%
+   * - both levels
+     - VSS
+     - 0.105%
+     - 
+     - 3%
+
+A strap fed only at its ends adds a drop along its length, which sign-off did not measure. One strap is 10.7 ohm from end to end (0.0145 ohm/sq, 2,944.8 um long and 4 um wide). If the 114 mA of the workload is shared evenly by the 73 ``VDD`` straps and each is fed at both ends, the middle of a strap lies 1.56 mA x 10.7 ohm / 8 = 2.1 mV (0.17% of 1.2 V) below its ends. This is an estimate, and it still leaves the block well within its 3%.
+
+TopMetal2 lines wider than 5 um must keep 5 um from their neighbours where they run side by side for more than 50 um (the kit's TM2.bR). The block's own lines are all 4 um wide, so the rule does not apply among them, as the spacing script of ``make check-tm2`` finds on the hand-off GDS:
+
+.. list-table:: TopMetal2 of the hand-off GDS
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - TopMetal2 shapes (flattened, merged)
+     - 9,079, 147
+   * - Widest line (um)
+     - 4.000
+   * - Lines wider than 5 um
+     - 0
+   * - Verdict
+     - TM2 PASS
+
+Your own TopMetal2 lines fall under the rule where they are wider than 5 um. Such a line must keep 5 um from any block strap that it runs beside for more than 50 um. The lowest ``VSS`` strap lies 7.56 um inside the south edge and the highest 10.20 um inside the north edge, so a wide strap of yours outside the outline keeps the rule on those edges. The straps are only 3 um apart, so the extensions that join them must stay 5 um wide or less wherever they run beside each other.
+
+Clocks
+------
+
+``core_clk`` enters at the centre of the south edge (x = 1,478.88 um) and runs up the middle channel to the north strip, where it branches to the four lanes, the strip's registers and the tables. ``ring_clk`` enters in the east part of the north edge (x = 2,295.36 um) and clocks only the ring node. Sign-off and flat timing drive each clock pin with an ``sg13g2_buf_4``, and the insertion delays below are measured from the pin, with the 5% derate on early and late arrivals. The mean is the average over the pins of the midpoint between early and late. The figures were measured in sta on the netlists of the top and the four lanes with their parasitics, one corner a session, on the layout of run route-04.
+
+.. list-table:: Clock insertion delay from the clock pin
+   :header-rows: 1
+
+   * - Registers
+     - Corner
+     - Clock pins
+     - Earliest (ns)
+     - Latest (ns)
+     - Mean (ns)
+   * - ``core_clk``, every register
+     - slow
+     - 7520
+     - 1.743
+     - 2.861
+     - 2.430
+   * - ``core_clk``, the top's own
+     - slow
+     - 768
+     - 2.010
+     - 2.861
+     - 2.530
+   * - ``core_clk``, the lanes'
+     - slow
+     - 6752
+     - 1.743
+     - 2.858
+     - 2.419
+   * - ``ring_clk``, every register
+     - slow
+     - 73
+     - 0.818
+     - 0.965
+     - 0.892
+   * - ``core_clk``, every register
+     - typ
+     - 7520
+     - 1.129
+     - 1.860
+     - 1.567
+   * - ``core_clk``, the top's own
+     - typ
+     - 768
+     - 1.248
+     - 1.813
+     - 1.597
+   * - ``core_clk``, the lanes'
+     - typ
+     - 6752
+     - 1.129
+     - 1.860
+     - 1.564
+   * - ``ring_clk``, every register
+     - typ
+     - 73
+     - 0.518
+     - 0.616
+     - 0.568
+   * - ``core_clk``, every register
+     - fast
+     - 7520
+     - 0.782
+     - 1.317
+     - 1.092
+   * - ``core_clk``, the top's own
+     - fast
+     - 768
+     - 0.846
+     - 1.242
+     - 1.089
+   * - ``core_clk``, the lanes'
+     - fast
+     - 6752
+     - 0.782
+     - 1.317
+     - 1.092
+   * - ``ring_clk``, every register
+     - fast
+     - 73
+     - 0.353
+     - 0.415
+     - 0.385
+
+Sign-off of run signoff-02 timed both modes at the three corners, with each lane as its timing model:
+
+.. list-table:: Sign-off slack of the top
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ns)
+     - Hold (ns)
+   * - func
+     - slow
+     - +0.343
+     - +0.166
+   * - func
+     - typ
+     - +1.391
+     - +0.094
+   * - func
+     - fast
+     - +1.888
+     - +0.045
+   * - shift
+     - slow
+     - +2.413
+     - +0.166
+   * - shift
+     - typ
+     - +5.023
+     - +0.094
+   * - shift
+     - fast
+     - +6.382
+     - +0.045
+
+Converter port
+~~~~~~~~~~~~~~
+
+The block leaves 65% of the period outside it in each direction: an input delay of 5.53 ns on ``adc_sample`` and an output delay of 5.53 ns on ``dac_code``. Both are taken against the mean clock arrival at the block's registers, with 0.26 ns setup and 50 ps hold uncertainty. The converter interface balances its clock to the converter flops, which are the 48 ``adc_sample`` capture flops and the 56 ``dac_code`` launch flops at the lanes' south edges. Their clock arrivals from the ``core_clk`` pin are given below. In flat timing the budgets refer to the mean of every register. In the hand-off constraints, where each lane is its timing model, they refer to the mean of the top's own registers. The last two columns give the converter flops' mean against each.
+
+.. list-table:: Clock at the converter flops
+   :header-rows: 1
+
+   * - Flops
+     - Corner
+     - Count
+     - Mean (ns)
+     - Earliest (ns)
+     - Latest (ns)
+     - Skew (ns)
+     - Against every register's mean (ns)
+     - Against the top's own mean (ns)
+   * - ``adc_sample`` capture
+     - slow
+     - 48
+     - 2.428
+     - 2.203
+     - 2.637
+     - 0.435
+     - -0.002
+     - -0.102
+   * - ``dac_code`` launch
+     - slow
+     - 56
+     - 2.521
+     - 2.376
+     - 2.722
+     - 0.346
+     - +0.090
+     - -0.010
+   * - ``adc_sample`` capture
+     - typ
+     - 48
+     - 1.573
+     - 1.420
+     - 1.702
+     - 0.282
+     - +0.005
+     - -0.024
+   * - ``dac_code`` launch
+     - typ
+     - 56
+     - 1.646
+     - 1.546
+     - 1.771
+     - 0.225
+     - +0.079
+     - +0.050
+   * - ``adc_sample`` capture
+     - fast
+     - 48
+     - 1.105
+     - 0.982
+     - 1.196
+     - 0.214
+     - +0.013
+     - +0.016
+   * - ``dac_code`` launch
+     - fast
+     - 56
+     - 1.166
+     - 1.080
+     - 1.254
+     - 0.174
+     - +0.075
+     - +0.078
+
+Flat timing of run route-04 meets the budgets with +0.541 ns of setup slack on ``adc_sample`` and +1.741 ns on ``dac_code`` at the slow corner, and at least +0.167 ns of hold slack on both at the fast corner.
+
+The Liberty views hold no clock uncertainty and no on-chip-variation derate, because ``write_timing_model`` leaves both out, so your chip-level timing must add them. The table compares the slow corner's Liberty with flat timing on the worst bit of each lane. For an input the figure is the setup time at the port against the capture edge at the ``core_clk`` pin, without the uncertainty. For an output it is the clock-to-output delay at the 10 fF load of the constraints. The Liberty's slack puts its arc into the same budget, with the reference arrival and the 0.26 ns uncertainty of the flat path.
+
+.. list-table:: Converter ports, Liberty against flat timing, slow corner
+   :header-rows: 1
+
+   * - Lane
+     - Worst bit
+     - Figure
+     - Flat (ns)
+     - Liberty (ns)
+     - Flat slack (ns)
+     - Slack from the Liberty (ns)
+     - Difference (ns)
+   * - u_lane0
+     - ``adc_sample[1]`` fall
+     - setup at the port
+     - -0.378
+     - -0.178
+     - +0.541
+     - +0.341
+     - -0.200
+   * - u_lane0
+     - ``dac_code[5]`` rise
+     - clock to output
+     - 3.256
+     - 2.636
+     - +2.014
+     - +2.634
+     - +0.620
+   * - u_lane1
+     - ``adc_sample[13]`` fall
+     - setup at the port
+     - -0.406
+     - -0.289
+     - +0.569
+     - +0.451
+     - -0.118
+   * - u_lane1
+     - ``dac_code[19]`` rise
+     - clock to output
+     - 3.288
+     - 2.745
+     - +1.983
+     - +2.525
+     - +0.542
+   * - u_lane2
+     - ``adc_sample[25]`` fall
+     - setup at the port
+     - -0.620
+     - -0.496
+     - +0.782
+     - +0.659
+     - -0.123
+   * - u_lane2
+     - ``dac_code[33]`` rise
+     - clock to output
+     - 3.529
+     - 2.955
+     - +1.741
+     - +2.315
+     - +0.574
+   * - u_lane3
+     - ``adc_sample[37]`` fall
+     - setup at the port
+     - -0.446
+     - -0.260
+     - +0.608
+     - +0.423
+     - -0.185
+   * - u_lane3
+     - ``dac_code[47]`` rise
+     - clock to output
+     - 3.332
+     - 2.719
+     - +1.938
+     - +2.551
+     - +0.613
+
+The Liberty gives ``dac_code`` a clock-to-output 0.54 to 0.62 ns shorter than flat timing, and ``adc_sample`` a setup time 0.12 to 0.20 ns longer. Both differences fit a shorter clock path to the lanes' flops in the Liberty. The views are written from the SPEF at its extracted capacitance and with no drive on the clock pin, while flat timing scales the capacitance by 1.12 and drives the pin with ``sg13g2_buf_4``. The share of each cause has not been measured. When you time the converter interface with the Liberty at the slow corner, add 0.62 ns to the ``dac_code`` clock-to-output, or use the flat figures above.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously. Each is released inside the block through ``scp_reset_sync``, so you can release it asynchronously too. The constraints bound each reset input to one functional period (8.51 ns) from the pin and leave its removal untimed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum length
+     - Release inside the block
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 16 ``core_clk`` cycles (136 ns)
+     - The top's core logic two edges after the pin, the lanes two edges later
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 4 ``ring_clk`` cycles and at least 160 ns
+     - The ring node, through its own synchronizer
+
+The two resets are independent, and you may release them in either order, since the ring node refuses core accesses until it sees the core out of reset. Send the first turn marker at least 8 cycles after ``core_rst_n`` rises (*SCP interface*, section *Data ports*). What a reset of one domain alone does, also in each phase of a ring access, is given in *SCP interface*, section *Where requests meet*, and the section *Resets* of *SCP specification* that it refers to.
+
+Test
+----
+
+The block has full scan with 28 chains, split by clock domain. ``scan_in`` and ``scan_out`` bits [6j+5:6j] carry lane j's six chains, bits [26:24] the top's ``core_clk`` chains and bit 27 its ``ring_clk`` chain. The longest chain has 281 flops, so a full load takes 281 shift cycles (11.24 us at 25 MHz). The scan shift simulation of run signoff-02 shifted every chain of the routed top, 7,557 flops in all.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Chains
+     - Flops a chain
+     - Scan inputs
+   * - scp_lane
+     - core_clk
+     - 6
+     - 280 and 281
+     - scan_in[0], scan_in[1], scan_in[2], scan_in[3], scan_in[4], scan_in[5]
+   * - scp_top
+     - core_clk
+     - 3
+     - 254
+     - scan_in[24], scan_in[25], scan_in[26]
+   * - scp_top
+     - ring_clk
+     - 1
+     - 67
+     - scan_in[27]
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+     - Scan port budget
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk`` 8.51 ns, ``ring_clk`` 40 ns
+     - 40% of the chain's clock period in and out
+   * - ``shift``
+     - 1
+     - 1
+     - both 40 ns (25 MHz)
+     - 40% of 40 ns in and out
+
+Both budgets are taken against the mean clock arrival, as for the other ports. ``scan_en`` also opens every clock gate, and ``test_mode`` bypasses every reset synchronizer, in the top and in each lane. A reset pin therefore clears the chains directly in test mode, so you must assert the resets only before shifting. In the shift mode sign-off of run signoff-02 gave +2.413 ns of setup slack at the slow corner and +0.045 ns of hold slack at the fast corner.
+
+Kit remapping and sky130 reference
+----------------------------------
+
+*Kit remapping* lists every SRAM macro and clock cell that the RTL reaches through a wrapper, in both kits, with the macro sizes from the kits' LEF. ``make kit`` writes the table again, together with the wrappers in ``rtl/kit/ihp`` and ``rtl/kit/sky130``, from the installed kits.
+
+The sky130 reference netlists are synthesized only, from the same RTL with the sky130 wrappers. ``make sky130 LEVEL=scp_lane`` and ``make sky130 LEVEL=scp_top`` write ``build/scp_lane_sky130/synth.v`` and ``build/scp_top_sky130/synth.v``, and the top's netlist instantiates ``scp_lane`` without defining it. Both passed every run of the block testbench in run signoff-02.
+
+Open items
+----------
+
+The block is not signed off. The items below stand in the sign-off report of run signoff-02 and in ``signoff/pending``.
+
+.. list-table:: Open items
+   :header-rows: 1
+
+   * - Source
+     - Item
+     - Figure
+   * - scp_top
+     - electrical slew/func/slow_1p08V_125C
+     - 9 pins over; worst lane_antenna_1080/A 2.991 ns (at most 2.507), u_register_file/reject_count[7]$_DFFE_PN0P_/SCD 2.75 ns (at most 2.507)
+   * - scp_top
+     - electrical capacitance/func/slow_1p08V_125C
+     - 4 pins over; worst u_exchange/history_word[36]$_DFF_PN0_/Q 813.8 fF (at most 600), u_exchange/difference_word[44]$_DFF_PN0_/Q 710.5 fF (at most 600)
+   * - scp_top
+     - electrical capacitance/func/typ_1p20V_25C
+     - 2 pins over; worst u_exchange/history_word[36]$_DFF_PN0_/Q 729.8 fF (at most 600), u_exchange/difference_word[44]$_DFF_PN0_/Q 637.6 fF (at most 600)
+   * - scp_top
+     - electrical capacitance/func/fast_1p32V_m40C
+     - 1 pins over; worst u_exchange/history_word[36]$_DFF_PN0_/Q 646 fF (at most 600)
+   * - pending
+     - ``scp_top:electrical``
+     - at the slow corner 9 pins over the slew limit (worst lane_antenna_1080/A 2.991 ns, limit 2.507) and 4 over the capacitance limit (worst u_exchange/history_word[36]$_DFF_PN0_/Q 813.8 fF, limit 600), run signoff-02 on route-04. The bus band's wires carry more capacitance than the repair's estimates, and a repair after routing made them worse (route-05).
+   * - pending
+     - ``release_run``
+     - make signoff has not run from a clean checkout in one go. Its steps were run one at a time on the committed scripts (runs route-04 and signoff-02).
+
+These points of the hand-off set also remain open:
+
+- The netlists leave out the antenna diodes (``sg13g2_antennanp``) that the GDS holds, 1,205 in the top and 51 in each lane, so an LVS netlist must be written from the routed database with them. Flat timing writes such netlists for its own use.
+- The Liberty views declare ``VDD`` and ``VSS`` as plain input pins, not as supply pins, so your tools must be told to treat them as supply.
+- The IR-drop figures hold for straps kept at the supply along their length, and the drop along a strap fed at its ends is the estimate above.
