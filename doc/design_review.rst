@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again by reading it against the requirements. Each row below is a fault shown by a concrete case, the fix taken into the specification, and the test or run that covers it. Rows R1 to R12 come from the first review, S1 to S4 from the second, and D1 to D4 were found while the specification was written.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again by reading it against the requirements. Each row below is a fault shown by a concrete case, the fix taken into the specification, and the test or run that covers it. Rows R1 to R12 come from the first review, S1 to S6 from the second, and D1 to D4 were found while the specification was written.
 
 .. list-table::
    :header-rows: 1
@@ -92,6 +92,16 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - serious
      - An acquisition mode, entered at reset, while RUN is 0 and after four consecutive rejections, in which a marker sets the phase. DAC codes stay zero until three markers confirm it.
      - bench runs ``turn_timing`` (phase jump) and ``core_reset``
+   * - S5
+     - ``core_rst_n`` falls a fraction of a nanosecond after a table's clock edge. Flops with asynchronous reset behind the table's address, enable and write pins change inside the macro's address hold window (0.85 to 0.97 ns at the slow corner), so a read can become a write to two rows and a standby write can store a damaged word. The tables keep their contents through the reset, so the block resumes with a wrong tap, trim or gate. Static timing does not see it.
+     - serious
+     - Every table address, enable, write-enable and data pin is driven from flops without asynchronous reset. The enables go idle at the first edge of the reset through their inputs, and TABLE_ADDR and the staging word clear one edge later. The lanes' stores keep their asynchronous reset, because nothing read from them before a reset is used after it.
+     - bench run ``core_reset`` (resets at random points of a cycle in table commands, then both tables read back and used), and the table pin check of *Verification*
+   * - S6
+     - A swap is acknowledged at once but takes effect at the next lead turn start, up to a turn later. Software that starts loading the next set straight away writes into the table about to become active, which then goes active holding words of two loads.
+     - serious
+     - A standby write while a swap is pending, or in the first cycle after the swap, is dropped and sets the sticky STATUS.DROPPED.
+     - bench run ``table_swap`` (writes stepped across the swap, a write while pending, a set loaded without polling, both tables read back)
    * - D1
      - A coefficient delay line clocked once per slot slips one cycle at the one-cycle slot that ends an odd turn, so the last bunch's taps and gate reach the equalizer a cycle late.
      - serious

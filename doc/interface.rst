@@ -249,7 +249,7 @@ Registers are 16 bits. Bits not listed read 0 and ignore writes. Addresses 0x10 
      - CONTROL
      - rw
      - 0
-     - [0] RUN. [1] SWAP, write 1 to request a table swap, reads 1 while a swap is pending. [2] CLEAR, write 1 to clear REJECT_COUNT, MISSING_COUNT and STATUS.CLIP, reads 0.
+     - [0] RUN. [1] SWAP, write 1 to request a table swap, reads 1 while a swap is pending. [2] CLEAR, write 1 to clear REJECT_COUNT, MISSING_COUNT, STATUS.CLIP and STATUS.DROPPED, reads 0.
    * - 0x01
      - TURN_NOMINAL
      - rw
@@ -264,7 +264,7 @@ Registers are 16 bits. Bits not listed read 0 and ignore writes. Addresses 0x10 
      - STATUS
      - ro
      - 0
-     - [1:0] tracker mode (0 ACQUIRE, 1 CONFIRM, 2 LOCKED). [2] active table. [3] swap pending. [4] CLIP, sticky.
+     - [1:0] tracker mode (0 ACQUIRE, 1 CONFIRM, 2 LOCKED). [2] active table. [3] swap pending. [4] CLIP, sticky. [5] DROPPED, sticky, set by a standby write that was dropped because of a swap (see *Table loading and swaps*).
    * - 0x04
      - REJECT_COUNT
      - ro
@@ -299,7 +299,7 @@ Registers are 16 bits. Bits not listed read 0 and ignore writes. Addresses 0x10 
      - TABLE_CMD
      - wo
      - 0
-     - Write 1 to copy the staging word into the standby table at TABLE_ADDR, 2 to copy the standby table's word at TABLE_ADDR into the staging word. Either then increments TABLE_ADDR (modulo 256). Other values do nothing. Reads 0.
+     - Write 1 to copy the staging word into the standby table at TABLE_ADDR, 2 to copy the standby table's word at TABLE_ADDR into the staging word. Either then increments TABLE_ADDR (modulo 256). A write of 1 while a swap is pending is dropped (see *Table loading and swaps*). Other values do nothing. Reads 0.
    * - 0x0E
      - SCRATCH
      - rw
@@ -311,6 +311,17 @@ Registers are 16 bits. Bits not listed read 0 and ignore writes. Addresses 0x10 
      - 0x5C01
      - [15:0] block identifier
 
+Table loading and swaps
+-----------------------
+
+You load a coefficient set into the standby table through TABLE_ADDR, TABLE_DATA0 to TABLE_DATA3 and TABLE_CMD, then write CONTROL.SWAP. The swap is acknowledged at once but takes effect at the next lead turn start, up to a turn later, and CONTROL.SWAP and STATUS[3] read 1 until then. The table that is standby while the swap is pending is the one about to become active, so the core protects it:
+
+- A TABLE_CMD write of 1 performed while a swap is pending, or in the first cycle after the lead turn start that performs the swap, changes neither table. TABLE_ADDR keeps its value and STATUS.DROPPED is set.
+- STATUS.DROPPED stays set until a CONTROL write with CLEAR at 1, or a core reset.
+- TABLE_CMD reads (value 2) are never dropped. One performed in that first cycle after the swap reads the table that has just become active.
+
+A table therefore becomes active holding only words written before its swap was requested. To load the next set, poll CONTROL.SWAP or STATUS[3] until the swap has happened, then write the table. If you start loading without polling, read STATUS.DROPPED when the load is done. If it is set, some words were dropped and the rows that follow were written from a TABLE_ADDR that did not advance, so clear the bit and load the whole set again.
+
 Where requests meet
 -------------------
 
@@ -319,8 +330,10 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - A ring write or read of the standby table in the cycle of a swap
-     - The command acts on the table that is standby in the cycle it is performed, and the swap takes effect after it. A write that meets a swap therefore lands in the table that becomes active, before bunch 0 of its first turn is read.
+   * - A standby write while a swap is pending, or in the cycle after the swap
+     - Dropped, with STATUS.DROPPED set and TABLE_ADDR unchanged. Neither table changes.
+   * - A standby read while a swap is pending
+     - Performed on the standby table. In the first cycle after the swap it reads the table that has just become active.
    * - A second swap request while one is pending
      - No further effect. One swap happens at the next lead turn start.
    * - A swap request in the cycle of a lead turn start
@@ -331,7 +344,7 @@ Where requests meet
      - Stores 510.
    * - A write and a read of one register
      - Performed in the order accepted. The ring carries one access at a time.
-   * - CLEAR in the cycle a counter increments or CLIP is set
+   * - CLEAR in the cycle a counter increments, or CLIP or DROPPED is set
      - The clear wins.
    * - A ring write to TURN_NOMINAL while RUN is 1
      - Stored, and used from the next cycle in which RUN is 0.

@@ -185,6 +185,8 @@ The word of a slot whose first data cycle is c is formed from the tracker and ta
 
 A swap requested by CONTROL.SWAP sets the pending flag. At the next lead turn start the active and standby tables change places and the flag clears, so bunch 0 of that turn and every later bunch read the new table and no turn mixes tables. A second request while one is pending has no further effect. A request performed in the cycle of a lead turn start waits for the next one.
 
+A standby write (TABLE_CMD 1) performed while a swap is pending is dropped, because the standby table is then the one about to become active. It changes neither table nor TABLE_ADDR and sets the sticky STATUS.DROPPED. A write performed in the first cycle after the swap is dropped too. The table select of the access stage trails the active-table flag by two cycles, so in that cycle a ring write would still reach the table that has just become active. Every table therefore goes active holding only words written before its swap was requested. Standby reads are not dropped. *SCP interface*, section *Table loading and swaps*, gives what software sees.
+
 History path
 ------------
 
@@ -295,6 +297,33 @@ The outcome of a reset in each phase of a ring access:
      - Complete.
 
 The ring node accepts no core access while it sees the core in reset (a core-ready flag crosses to ``ring_clk`` through ``scp_sync``). An access accepted in the two ring cycles before the node sees a core reset is performed after the reset ends. Both resets together return the block to its reset state, and the tables keep their contents.
+
+Table pins at a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_rst_n`` is asserted asynchronously, as the port requires, so it can fall at any point of a cycle. A flop with asynchronous reset behind a table pin would move that pin at the same moment, inside the macro's address hold window (0.85 to 0.97 ns after the edge at the slow corner) or in the setup window of the next edge. A slot read could then become a write to two rows, and a standby write could store a mixed word. Static timing does not see this path, and the damage would outlast the reset because the tables keep their contents.
+
+Every address, enable, write-enable and data pin of both tables is therefore driven from flops without asynchronous reset, and these pins change only at a ``core_clk`` rising edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops
+     - Pins
+     - How they clear in a core reset
+   * - slot read enable, table select (two stages), bunch address (two stages)
+     - enable, address
+     - Their inputs come from tracker and pipeline flops that the reset clears, so they load idle values at the edges that follow.
+   * - ring table write and read commands
+     - enable, write enable
+     - Their input is the performed access, which the reset clears at once.
+   * - TABLE_ADDR, staging word
+     - address, write data
+     - Cleared synchronously by a copy of the core reset taken one edge later.
+
+An access set up at the edge before the reset falls is completed at the next edge with the pins it was given, and the enables are idle from that edge on. A reset that falls within a flop's setup time of an edge can leave one more access, set up before the reset, which completes at the edge after. Each such enable is a single flop and the select, address and data behind it do not change in that cycle, so the access is whole or absent. TABLE_ADDR and the staging word clear one edge later than the enables, so that they never change under an access that is on the pins. The remaining core logic is still reset asynchronously, and the clock must run during a core reset, as the minimum length above already requires. ``ring_rst_n`` reaches the table pins only through the request synchronizer, so it cannot move them between edges.
+
+The lanes' stores do not need this rule. Their address counters have asynchronous reset, so a core reset can move the pins of a history or delay store in mid-cycle and damage a row, but nothing read from a lane store before a reset is used after it. A history row is read Q - 12 cycles after it is written, and the DAC codes stay zero until the tracker has locked again, at least three turns after the reset, by which time every row read has been rewritten. Delay store rows read as code 0 until they have been written since the lane left reset.
 
 Test mode and scan
 ------------------

@@ -36,6 +36,8 @@ Where the specification leaves a detail open, the model takes the reading below.
      - Not checked. For a ring reset the interface gives only ``ring_out_frame``, which must be 0 from the moment ``ring_rst_n`` falls.
    * - When the ring node sees a core reset
      - From the third ``ring_clk`` edge after ``core_rst_n`` falls. The core-ready flag falls with the core's reset and crosses through the two stages of ``scp_sync``, so a header at the first or second edge may still be accepted, and the access is then performed after the reset. After ``core_rst_n`` rises, the node may refuse accesses until it sees the flag again.
+   * - A standby write in the first cycle after a swap
+     - Not modelled. The model drops a standby write only while its pending flag is set, and the bench resolves every write that could be performed near a swap from the design's STATUS and the table read back.
    * - A swap request in the cycle of a lead turn start while a swap is pending
      - No further effect, as for any second request while one is pending. The pending swap happens at that lead turn start, and no swap follows at the next one.
 
@@ -48,7 +50,7 @@ A ring access reaches the core in a cycle that the testbench cannot know. Each c
 - A swap while RUN is 0 is polled through STATUS until both the design and the model have swapped.
 - Registers that the tracker changes are read, and swaps requested, only where no lead turn start or marker effect falls within the access.
 - Across a DELAY write each code may come from the old or the new setting, until 12 cycles after the access completes.
-- A standby-table write that meets a swap is resolved by reading the table back before the bunch is read in that turn.
+- A standby-table write that meets a swap is resolved from STATUS.DROPPED, TABLE_ADDR and a read-back of the standby row, and the bench then sets the model to match. A write that reached the new active table would show as a wrong DAC code.
 - A swap near a lead turn start is requested while RUN is 0, so that the DAC codes are zero whichever turn it lands in. The bench finds the lead turn start that took it from STATUS, then sets the model's active table and pending flag to match.
 
 Runs
@@ -79,8 +81,8 @@ Each run is one entry of the bench's plusargs list, and ``+period_ns`` sets the 
      - ``ring_rst_n`` at 4 ring cycles, first alone in locked traffic, then started at 44 points 10 ns apart across a TABLE_CMD or SCRATCH write and across a read at 40 ns. The two sweeps are repeated at 40 points 5.8 ns apart with ``ring_clk`` at 5.3 ns. Each write is performed once or lost, never twice and never with cleared data, and CONTROL and the data path are untouched. After each reset an access is sent in the first ring cycle. A reset in the middle of a 12-word frame for another node must stop the frame at once, and no later word of it may leave the node.
      - R5, D2 (in part)
    * - ``core_reset``
-     - ``core_rst_n`` at 16 cycles, first alone in locked traffic. A reset of 160 cycles follows, in which a write, a read and a TABLE_CMD sent from the third ``ring_clk`` edge on must come back with ACCEPTED = 0 and BUSY = 1, and a read of RESULT with BUSY = 0. Then 17 resets of 16 cycles start 15 to 175 ns before the header of a SCRATCH write. A header at the third ring edge of the reset or later, while ``core_rst_n`` is low, must be refused, and a write accepted before that must be performed once, after the reset. Resets are then started at 44 points 10 ns apart across a write and a read. TABLE_ADDR shows that no access ran twice. A read returns the value from before the reset or the reset value. DAC codes must stay zero until the tracker locks again from table 0.
-     - R5, S4, D3
+     - ``core_rst_n`` at 16 cycles, first alone in locked traffic. A reset of 160 cycles follows, in which a write, a read and a TABLE_CMD sent from the third ``ring_clk`` edge on must come back with ACCEPTED = 0 and BUSY = 1, and a read of RESULT with BUSY = 0. Then 17 resets of 16 cycles start 15 to 175 ns before the header of a SCRATCH write. A header at the third ring edge of the reset or later, while ``core_rst_n`` is low, must be refused, and a write accepted before that must be performed once, after the reset. Resets are then started at 44 points 10 ns apart across a write and a read. TABLE_ADDR shows that no access ran twice. A read returns the value from before the reset or the reset value. DAC codes must stay zero until the tracker locks again from table 0. Last, 24 resets fall at random points of a cycle 110 to 160 ns after the header of a standby write or read, while slot reads of the active table run. Each written row must hold the old or the new word and each read row the old one. The whole standby table is then read back, the block runs from the active table, swaps to the other one and runs from it, and the table that was active during the resets is read back.
+     - R5, S4, S5, D3
    * - ``trim_range``
      - Trims at +16 - 2^-10 and -16 samples with markers jittered by a cycle, so that T - 4Q changes sign. The clipped offsets are compared bit-exactly, STATUS.CLIP must be 0 before, 1 after, and 0 after CLEAR.
      - R6
@@ -88,8 +90,8 @@ Each run is one entry of the bench's plusargs list, and ``+period_ns`` sets the 
      - Delay settings 0, 510, a write of 511 (reads 510), 0, 257, 3 and 509 in traffic. Across each change every code must come from the old or the new setting.
      - R7
    * - ``table_swap``
-     - First, with RUN at 0 and TN = 512, one swap request a turn, each sent one ``ring_clk`` edge later against the lead turn start. With ``ring_clk`` at 0.8 ``core_clk`` periods every 128-cycle turn has the same ring edges, so the requests reach the core in every cycle of the range. STATUS, read after each of the next two lead turn starts, must show exactly one swap, at the first lead turn start until a request is too late for it and at the next one from then on. The first late request is the one performed in the cycle of the lead turn start. Its edge, the edge before and the edge two later are repeated with a swap already pending. The first two must add no swap, and the last must add a second one at the next lead turn start. Then two tables with different words in every bunch, a swap requested mid-turn, a second request while one is pending, and eight TABLE_CMD writes stepped toward the lead turn start until some land in each table.
-     - R2
+     - First, with RUN at 0 and TN = 512, one swap request a turn, each sent one ``ring_clk`` edge later against the lead turn start. With ``ring_clk`` at 0.8 ``core_clk`` periods every 128-cycle turn has the same ring edges, so the requests reach the core in every cycle of the range. STATUS, read after each of the next two lead turn starts, must show exactly one swap, at the first lead turn start until a request is too late for it and at the next one from then on. The first late request is the one performed in the cycle of the lead turn start. Its edge, the edge before and the edge two later are repeated with a swap already pending. The first two must add no swap, and the last must add a second one at the next lead turn start. Then two tables with different words in every bunch, a swap requested mid-turn, a second request while one is pending, and eight TABLE_CMD writes stepped toward the lead turn start until some are dropped and some reach the new standby table. A dropped write must leave TABLE_ADDR and the row unchanged and set STATUS.DROPPED, which CLEAR clears. A write while a swap is pending, with no lead turn start in between, must be dropped and flagged. Last, a new set is loaded into the standby table, a swap is requested, and writes follow at once without polling until four have been sent after the swap. Writes finished before the swap must be dropped, those sent after it kept, and both tables are read back in full, the one that went active holding the loaded set alone.
+     - R2, S6
    * - ``registers``
      - Reset values, read and write of every register, limits of TURN_NOMINAL and DELAY, read-only and unmapped addresses, TABLE_CMD values, a write and a read sent back to back, frames for other nodes, a four-word frame and the status bits passed through, all at 40 ns.
      - none
@@ -99,6 +101,24 @@ Each run is one entry of the bench's plusargs list, and ``+period_ns`` sets the 
    * - ``saturation``
      - Full-scale random input and half-sample trims, so that the difference saturates at both ends. Taps of nearly plus and minus 2 saturate the DAC code at both ends, and a quarter of the bunches are gated.
      - none
+
+Table pins at a reset and writes that meet a swap
+-------------------------------------------------
+
+A table pin that moves between ``core_clk`` edges (S5) cannot be seen at the ports, because the SRAM simulation models sample their pins only at the clock edge, and the sign-off bench may not reach inside the design. The ``core_reset`` run therefore checks only the outcome at the ports. The pin timing was checked with a checker bound to every ``scp_sram_1p256x64``, built with this bench outside sign-off, which flags any change of an enable, write-enable, address or data pin outside the timestep of a ``core_clk`` rising edge. On the RTL before the fix it failed at every core reset of the two runs tried, ``workload`` and ``core_reset`` (it prints the first five moves of each table). A line from ``core_reset``:
+
+.. code-block:: text
+
+   BENCH FAIL scp_tb.dut.u_coef_table0.u_pin_check: table pins moved at 74043.383 ns, 2.128 ns after the core_clk rising edge (enable 0, write_enable 0, address 0)
+
+The random resets of ``core_reset`` passed at the ports on that RTL, because the models write and read only at the edge. With the fix, all twelve runs pass with the checker bound.
+
+The ``table_swap`` run of this bench failed on the RTL before the S6 fix, where a write that met the swap reached the new active table:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 23521: standby row 127 holds 0af0019fce06438c after the swap, written 9388000384000a24, old 0af0019fce06438c
+   BENCH FAIL cycle 23670: dac_code lane 0 expected -13, seen 190 (data cycle 23660, delay 0, mode 2)
 
 R4, R8 to R12 are not properties of the ports, and the checks named in *Design review* cover them. Each run prints what the model saw (turn lengths, acquisitions, swaps, clips, saturations), and a run fails when the case it exists for did not occur.
 
@@ -135,7 +155,7 @@ To run one entry by hand, build with ``verilator --binary --timing --timescale 1
 
    obj_dir/Vscp_tb +test=turn_timing +seed=3 +period_ns=8.51
 
-``+seed`` changes the signal, the table contents and the idle ring words. All twelve runs take about 3 s together on the RTL.
+``+seed`` changes the signal, the table contents and the idle ring words. All twelve runs take about 4 s together on the RTL.
 
 Own checks
 ----------

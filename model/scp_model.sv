@@ -23,6 +23,7 @@ module scp_model #(
     bit swap_pending;
     bit active_table;
     bit clip;
+    bit write_dropped;
     int turn_nominal;
     int delay;
     int reject_count;
@@ -173,6 +174,7 @@ module scp_model #(
         swap_pending = 0;
         active_table = 0;
         clip = 0;
+        write_dropped = 0;
         turn_nominal = 2048;
         delay = 0;
         reject_count = 0;
@@ -229,6 +231,7 @@ module scp_model #(
                     reject_count = 0;
                     missing_count = 0;
                     clip = 0;
+                    write_dropped = 0;
                 end
             end
             8'h01: begin
@@ -242,7 +245,10 @@ module scp_model #(
             8'h08: table_address = int'(data[7:0]);
             8'h09, 8'h0A, 8'h0B, 8'h0C: staging[address - 8'h09] = data;
             8'h0D: begin
-                if (data == 16'd1) begin
+                // Drop a standby write while a swap is pending
+                if (data == 16'd1 && swap_pending) begin
+                    write_dropped = 1;
+                end else if (data == 16'd1) begin
                     coef_table[!active_table][table_address] = {staging[3], staging[2], staging[1], staging[0]};
                     table_address = (table_address + 1) % 256;
                 end else if (data == 16'd2) begin
@@ -260,7 +266,7 @@ module scp_model #(
             8'h00: return {14'd0, swap_pending, run};
             8'h01: return 16'(turn_nominal);
             8'h02: return 16'(delay);
-            8'h03: return {11'd0, clip, swap_pending, active_table, 2'(mode)};
+            8'h03: return {10'd0, write_dropped, clip, swap_pending, active_table, 2'(mode)};
             8'h04: return 16'(reject_count);
             8'h05: return 16'(missing_count);
             8'h06: return 16'((turn_length >>> 10) & 12'hFFF);

@@ -623,8 +623,20 @@ module scp_tb;
     // Resets
     task automatic reset_core_for(int cycles);
         @(posedge core_clk);
-        #(core_period / 4);
+        reset_core_after(core_period / 4, cycles);
+    endtask
+
+    // Core reset that falls at any point of a cycle
+    real core_rise_time = 0.0;
+    real reset_phase = 0.0;
+
+    always @(posedge core_clk)
+        core_rise_time = $realtime;
+
+    task automatic reset_core_after(real delay, int cycles);
+        #(delay);
         core_rst_n = 0;
+        reset_phase = $realtime - core_rise_time;
         markers_on = 0;
         delay_setting = 0;
         delay_window_end = -1;
@@ -1260,9 +1272,97 @@ module scp_tb;
         require(seen_late > 0 && seen_early > 0, "the header sweep did not reach both sides of the node's view");
     endtask
 
+    // Read a standby row through the staging word
+    task automatic read_standby(int address, output logic [63:0] word);
+        write_register(TABLE_ADDR, 16'(address));
+        write_register(TABLE_CMD, 16'd2);
+        for (int part = 0; part < 4; part++)
+            read_register(TABLE_DATA0 + part, model.staging[part]);
+        word = {model.staging[3], model.staging[2], model.staging[1], model.staging[0]};
+    endtask
+
+    // Compare the standby rows that a turn reaches with the model
+    task automatic check_standby(int count, string what);
+        logic [63:0] word;
+        int wrong;
+        wrong = 0;
+        for (int b = 0; b < count; b++) begin
+            read_standby(b, word);
+            if (word !== model.coef_table[!model.active_table][b]) begin
+                wrong++;
+                fail($sformatf("%s: standby table %0d row %0d holds %h, model %h", what, !model.active_table, b, word,
+                               model.coef_table[!model.active_table][b]));
+            end
+        end
+        note($sformatf("%s: %0d standby rows of table %0d compared, %0d wrong", what, count, !model.active_table,
+                       wrong));
+    endtask
+
+    // Core resets at random points of a cycle during table reads and standby writes
+    // Slot reads of the active table run in every other cycle, so each reset meets one or falls between two. A
+    // standby command is performed 110 to 160 ns after its header at a 40 ns ring_clk, and its pins are on the
+    // table in the cycle after that, so about one reset in six lands on them.
+    task automatic table_reset_sweep(int steps);
+        logic [15:0] value;
+        logic [63:0] written;
+        logic [63:0] found;
+        logic [63:0] previous_word;
+        logic [15:0] command;
+        longint first;
+        real delay;
+        int address;
+        int kept;
+        int repeated;
+        note($sformatf("%0d core resets at random points of a cycle in table accesses", steps));
+        kept = 0;
+        repeated = 0;
+        for (int step = 0; step < steps; step++) begin
+            command = step % 2 == 0 ? 16'd1 : 16'd2;
+            address = random_range(1, bunch_count(512) - 1);
+            written = coef_word(random_range(-1000, 1000), random_range(-200, 200), random_range(-50, 50), 0,
+                                random_range(-4000, 4000), 1);
+            previous_word = model.coef_table[!model.active_table][address];
+            write_register(TABLE_ADDR, 16'(address));
+            for (int part = 0; part < 4; part++)
+                write_register(TABLE_DATA0 + part, written[16 * part +: 16]);
+            first = ring_push(header_of(1, 0, TABLE_CMD), command, 16'h0000);
+            wait (ring_sent > first);
+            delay = ring_time_log[int'(first % 256)] + 110.0 + real'(random_range(0, 50000)) / 1000.0 - $realtime;
+            reset_core_after(delay, 16);
+            note($sformatf("core reset %0.3f ns after a core_clk rising edge, in TABLE_CMD %0d to row %0d",
+                           reset_phase, command, address));
+            wait (ring_done > first + 2);
+            wait_cycles(8);
+
+            // A command acknowledged after the reset is performed again on the reset state
+            read_register(TABLE_ADDR, value);
+            require(value <= 1, $sformatf("TABLE_ADDR %0d after a core reset in a table command", value));
+            if (value == 1) begin
+                repeated++;
+                if (command == 1)
+                    model.coef_table[!model.active_table][0] = 64'd0;
+            end
+
+            // Check that the row holds the old word, or the new one after a write
+            read_standby(address, found);
+            if (command == 1 && found === written) begin
+                kept++;
+                model.coef_table[!model.active_table][address] = written;
+            end else begin
+                require(found === previous_word, $sformatf("standby row %0d holds %h after a core reset in TABLE_CMD %0d, expected %h%s",
+                                                    address, found, command, previous_word,
+                                                    command == 1 ? " or the written word" : ""));
+            end
+        end
+        note($sformatf("core resets in table commands: %0d writes kept, %0d commands repeated after the reset",
+                       kept, repeated));
+        require(kept > 0, "no standby write survived the resets");
+    endtask
+
     // Core reset in each cycle of a ring write and a ring read
     task automatic test_core_reset();
         logic [15:0] value;
+        logic [63:0] word;
         logic [15:0] status_out;
         longint first;
         real start;
@@ -1340,12 +1440,16 @@ module scp_tb;
                     model.coef_table[1][0] = 64'd0;
                 end else begin
                     performed_before++;
-                    write_register(TABLE_ADDR, 16'(address));
-                    write_register(TABLE_CMD, 16'd2);
-                    expect_register(TABLE_DATA0, 16'hC000 + 16'(step), "TABLE_CMD completed before a core reset");
-                    model.coef_table[1][address][15:0] = 16'hC000 + 16'(step);
                 end
-                model.table_address = int'(value);
+
+                // Find whether the write reached its row before the reset
+                read_standby(address, word);
+                if (word === {48'd0, 16'hC000 + 16'(step)})
+                    model.coef_table[1][address] = word;
+                else
+                    require(value == 1 && word === model.coef_table[1][address],
+                            $sformatf("TABLE_CMD at core reset offset %0.1f ns: row %0d holds %h", step * sweep_step,
+                                      address, word));
             end else begin
                 read_register(SCRATCH, value);
                 require(value == 0 || value == 16'hB001 + 16'(step << 2),
@@ -1392,11 +1496,19 @@ module scp_tb;
                        performed_before));
         require(performed_after > 0 && performed_before > 0, "the read sweep did not cover both ends of the handshake");
 
-        // Normal operation from table 0
+        // Core resets in table commands, with both tables read back and used afterwards
+        table_reset_sweep(24);
+        ring_period = 7.1;
         write_register(TURN_NOMINAL, 16'd512);
+        check_standby(bunch_count(512), "after the core resets in table commands");
         require(dut_nonzero > 0, "no traffic before the sweep");
         start_run();
         wait_turns(3);
+        write_register(CONTROL, RUN | SWAP);
+        wait_turns(2);
+        check_register(STATUS, "after a swap to the table written in the resets");
+        wait_turns(2);
+        check_standby(bunch_count(512), "table active during the core resets");
     endtask
 
     // Trim range: trims at both ends and a drift past them
@@ -1586,14 +1698,21 @@ module scp_tb;
         ring_period = 7.3;
     endtask
 
-    // Table swap: mid-turn request, second request, standby write that meets a swap
+    // Table swap: mid-turn request, second request, standby writes that meet a swap
     task automatic test_table_swap();
         logic [15:0] value;
+        logic [15:0] address;
         longint first;
         longint lead_cycle;
-        int into_active;
+        int dropped;
         int into_standby;
+        int writes;
+        int kept;
+        int after_swap;
+        int swaps_at_start [64];
+        int swaps_at_end [64];
         logic [63:0] word;
+        logic [63:0] found;
         logic [63:0] old_active;
         int offset;
         int step;
@@ -1638,7 +1757,7 @@ module scp_tb;
         require(model.swaps == swaps_before + 3, "two requests gave more than one swap");
 
         // Standby writes around the lead turn start, closing in on the cycle of the swap
-        into_active = 0;
+        dropped = 0;
         into_standby = 0;
         offset = -24;
         step = 8;
@@ -1661,33 +1780,96 @@ module scp_tb;
                 @(negedge core_clk);
             require(model.swaps == swaps_before + 4 + attempt, "the swap did not happen at the lead turn start");
 
-            // Find which table took the word
-            write_register(TABLE_ADDR, 16'd127);
-            write_register(TABLE_CMD, 16'd2);
-            for (int part = 0; part < 4; part++)
-                read_register(TABLE_DATA0 + part, model.staging[part]);
-            if ({model.staging[3], model.staging[2], model.staging[1], model.staging[0]} == word) begin
-                into_standby++;
-                model.coef_table[!model.active_table][127] = word;
-                if (step > 1 && into_active > 0)
-                    step = step / 2;
-                offset = offset - step;
-            end else begin
-                into_active++;
-                model.coef_table[model.active_table][127] = word;
-                require({model.staging[3], model.staging[2], model.staging[1], model.staging[0]} == old_active,
-                        "standby word 127 is neither the new word nor the old one");
+            // Find whether the write was dropped or reached the new standby table
+            read_register(STATUS, value);
+            read_register(TABLE_ADDR, address);
+            read_standby(127, found);
+            note($sformatf("TABLE_CMD %0d cycles from the lead turn start: STATUS %h, TABLE_ADDR %0d", offset, value,
+                           address));
+            if (value[5]) begin
+                dropped++;
+                require(address == 127, $sformatf("a dropped write moved TABLE_ADDR to %0d", address));
+                require(found === old_active, $sformatf("a dropped write changed standby row 127 to %h", found));
+                write_register(CONTROL, RUN | CLEAR);
+                check_register(STATUS, "after CLEAR of a dropped write");
                 if (step > 1 && into_standby > 0)
                     step = step / 2;
                 offset = offset + step;
+            end else begin
+                into_standby++;
+                require(address == 128, $sformatf("a standby write left TABLE_ADDR at %0d", address));
+                require(found === word, $sformatf("standby row 127 holds %h after the swap, written %h, old %h", found,
+                                                  word, old_active));
+                model.coef_table[!model.active_table][127] = word;
+                if (step > 1 && dropped > 0)
+                    step = step / 2;
+                offset = offset - step;
             end
             require(model.lead_position < 250, "the bench resolved the standby write too late");
-            model.table_address = 128;
             wait_turns(1);
         end
-        note($sformatf("standby writes at the swap: %0d into the new active table, %0d into the new standby",
-                       into_active, into_standby));
-        require(into_active > 0 && into_standby > 0, "the writes did not straddle the swap");
+        note($sformatf("standby writes at the swap: %0d dropped while the swap was pending, %0d into the new standby",
+                       dropped, into_standby));
+        require(dropped > 0 && into_standby > 0, "the writes did not straddle the swap");
+
+        // Flag a write while a swap is pending, with no lead turn start in between
+        wait_quiet(150);
+        write_register(TABLE_ADDR, 16'd5);
+        write_register(CONTROL, RUN | SWAP);
+        write_register(TABLE_CMD, 16'd1);
+        check_register(STATUS, "standby write while a swap is pending");
+        check_register(TABLE_ADDR, "TABLE_ADDR after a dropped write");
+        wait_turns(2);
+        check_register(STATUS, "dropped-write flag one swap later");
+        write_register(CONTROL, RUN | CLEAR);
+        check_register(STATUS, "after CLEAR");
+
+        // Load the next set as soon as the swap is requested, without polling
+        for (int b = 0; b < 256; b++)
+            table_image[b] = coef_word(200 + 5 * b, -150, 60, 30, (b % 7 - 3) * 1100, b % 9 != 4);
+        load_standby(bunch_count(1024));
+        wait_quiet(200);
+        swaps_before = model.swaps;
+        write_register(CONTROL, RUN | SWAP);
+        write_register(TABLE_ADDR, 16'd0);
+        write_register(TABLE_DATA0 + 1, 16'h0BAD);
+        writes = 0;
+        after_swap = 0;
+        while (writes < 64 && after_swap < 4) begin
+            write_register(TABLE_DATA0, 16'hD000 + 16'(writes));
+            swaps_at_start[writes] = model.swaps;
+            core_access(1, TABLE_CMD, 16'd1, value);
+            swaps_at_end[writes] = model.swaps;
+            if (swaps_at_start[writes] != swaps_before)
+                after_swap++;
+            writes++;
+        end
+        wait_cycles(8);
+
+        // Rows 0 up hold the writes performed after the swap, in order
+        read_register(TABLE_ADDR, address);
+        kept = int'(address);
+        note($sformatf("%0d standby writes sent after the swap request, %0d kept", writes, kept));
+        for (int index = 0; index < writes; index++) begin
+            if (swaps_at_end[index] == swaps_before)
+                require(index < writes - kept, $sformatf("write %0d, done before the swap, was kept", index));
+            if (swaps_at_start[index] != swaps_before)
+                require(index >= writes - kept, $sformatf("write %0d, sent after the swap, was dropped", index));
+        end
+        require(kept < writes, "no standby write met the pending swap");
+        model.write_dropped = kept < writes;
+        model.table_address = kept;
+        for (int row = 0; row < kept; row++)
+            model.coef_table[!model.active_table][row] = {model.staging[3], model.staging[2], 16'h0BAD,
+                                                          16'hD000 + 16'(writes - kept + row)};
+        check_register(STATUS, "after writes that met a swap");
+        check_standby(bunch_count(1024), "standby table after writes that met a swap");
+
+        // Read back the table that went active, which must hold the first set alone
+        write_register(CONTROL, RUN | SWAP | CLEAR);
+        wait_turns(2);
+        check_register(STATUS, "after the swap back");
+        check_standby(bunch_count(1024), "table that was active after writes met its swap");
         wait_turns(1);
     endtask
 

@@ -12,6 +12,7 @@ module scp_coefficient_control (
     input  wire        table_write,
     input  wire        table_read,
     input  wire [7:0]  table_address,
+    output wire        swap_settling,
     output wire        table0_enable,
     output wire        table0_write_enable,
     output wire [7:0]  table0_address,
@@ -59,8 +60,11 @@ module scp_coefficient_control (
     // Carry the slot to the table read and the broadcast
     // The broadcast word must reach coef_word five edges after the lead-frame
     // state, so the offset waits for the table word.
-    reg [4:1] slot_pipe;
-    reg [4:1] table_pipe;
+    reg slot_pipe1;
+    reg slot_read;
+    reg [4:3] slot_pipe;
+    reg [2:1] access_table_pipe;
+    reg [4:3] table_pipe;
     reg [4:1] enable_pipe;
     reg [7:0] bunch_pipe1;
     reg [7:0] bunch_pipe2;
@@ -70,36 +74,51 @@ module scp_coefficient_control (
 
     always @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
-            slot_pipe <= 4'd0;
-            table_pipe <= 4'd0;
+            slot_pipe1 <= 1'b0;
+            slot_pipe <= 2'd0;
+            table_pipe <= 2'd0;
             enable_pipe <= 4'd0;
-            bunch_pipe1 <= 8'd0;
-            bunch_pipe2 <= 8'd0;
             offset_pipe2 <= 16'd0;
             offset_pipe3 <= 16'd0;
             offset_pipe4 <= 16'd0;
         end else begin
-            slot_pipe <= {slot_pipe[3:1], slot_start};
-            table_pipe <= {table_pipe[3:1], active_table};
+            slot_pipe1 <= slot_start;
+            slot_pipe <= {slot_pipe[3], slot_read};
+            table_pipe <= {table_pipe[3], access_table_pipe[2]};
             enable_pipe <= {enable_pipe[3:1], output_enable};
-            bunch_pipe1 <= bunch;
-            bunch_pipe2 <= bunch_pipe1;
             offset_pipe2 <= offset_sum[23:8];
             offset_pipe3 <= offset_pipe2;
             offset_pipe4 <= offset_pipe3;
         end
     end
 
-    // Address the tables
-    // table_pipe[2] marks the active table in the access cycle, and a ring
-    // command always goes to the other one, so the two never share a macro.
-    wire ring_access = table_write | table_read;
-    wire access_table = table_pipe[2];
+    // Stage the table pins without reset
+    // The core reset can fall anywhere in a cycle, and a flop with asynchronous
+    // reset behind a table pin would then move it inside the macro's hold
+    // window. These flops clear through their inputs at the next edges. The
+    // table select and the bunch take two stages, so that an access already
+    // set up when the reset falls completes with the pins it was given.
+    always @(posedge core_clk) begin
+        slot_read <= slot_pipe1;
+        access_table_pipe <= {access_table_pipe[1], active_table};
+        bunch_pipe1 <= bunch;
+        bunch_pipe2 <= bunch_pipe1;
+    end
 
-    assign table0_enable = access_table ? ring_access : slot_pipe[2];
+    // Address the tables
+    // access_table_pipe[2] marks the active table in the access cycle, and a
+    // ring command always goes to the other one, so the two never share a
+    // macro. A ring write performed while the select still trails a swap
+    // would reach the new active table, so the register file drops it.
+    wire ring_access = table_write | table_read;
+    wire access_table = access_table_pipe[2];
+
+    assign swap_settling = access_table_pipe[1] ^ active_table;
+
+    assign table0_enable = access_table ? ring_access : slot_read;
     assign table0_write_enable = access_table & table_write;
     assign table0_address = access_table ? table_address : bunch_pipe2;
-    assign table1_enable = access_table ? slot_pipe[2] : ring_access;
+    assign table1_enable = access_table ? slot_read : ring_access;
     assign table1_write_enable = ~access_table & table_write;
     assign table1_address = access_table ? bunch_pipe2 : table_address;
 

@@ -22,6 +22,7 @@ module scp_register_file (
     input  wire [1:0]  mode,
     input  wire        active_table,
     input  wire        swap_pending,
+    input  wire        swap_settling,
     input  wire        marker_rejected,
     input  wire        marker_missing,
     input  wire        clip_event,
@@ -89,19 +90,35 @@ module scp_register_file (
     assign swap_request = write_control & access_data[1];
     wire clear = write_control & access_data[2];
 
-    // Control and table commands
+    // Control
     always @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
             run <= 1'b0;
-            table_write <= 1'b0;
-            table_read <= 1'b0;
-        end else begin
-            if (write_control) begin
-                run <= access_data[0];
-            end
-            table_write <= write_command & (access_data == 16'd1);
-            table_read <= write_command & (access_data == 16'd2);
+        end else if (write_control) begin
+            run <= access_data[0];
         end
+    end
+
+    // Table commands
+    // A standby write while a swap is pending, or in the cycle the swap takes
+    // effect, is dropped and flagged, so no table goes active holding words of
+    // two loads. These flops drive table pins and take no asynchronous reset.
+    wire write_table = write_command & (access_data == 16'd1);
+    wire swap_busy = swap_pending | swap_settling;
+
+    always @(posedge core_clk) begin
+        table_write <= write_table & ~swap_busy;
+        table_read <= write_command & (access_data == 16'd2);
+    end
+
+    // Clear the table registers one edge into a core reset
+    // TABLE_ADDR and the staging word drive table pins, so they clear
+    // synchronously. The reset copy trails by one edge, so that an access
+    // already on the pins when the reset falls keeps its address and data.
+    reg table_reset_n;
+
+    always @(posedge core_clk) begin
+        table_reset_n <= rst_n;
     end
 
     // Nominal turn length
@@ -151,13 +168,13 @@ module scp_register_file (
 
     scp_clock_gate u_table_address_gate (
         .clk(core_clk),
-        .enable(write_table_address | table_write | table_read),
+        .enable(write_table_address | table_write | table_read | ~table_reset_n),
         .test_enable(scan_en),
         .gated_clk(table_address_clk)
     );
 
-    always @(posedge table_address_clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge table_address_clk) begin
+        if (!table_reset_n) begin
             table_address <= 8'd0;
         end else if (table_write | table_read) begin
             table_address <= table_address + 8'd1;
@@ -176,13 +193,13 @@ module scp_register_file (
 
             scp_clock_gate u_staging_gate (
                 .clk(core_clk),
-                .enable(write_staging[part] | table_read_done),
+                .enable(write_staging[part] | table_read_done | ~table_reset_n),
                 .test_enable(scan_en),
                 .gated_clk(staging_clk)
             );
 
-            always @(posedge staging_clk or negedge rst_n) begin
-                if (!rst_n) begin
+            always @(posedge staging_clk) begin
+                if (!table_reset_n) begin
                     staging <= 16'd0;
                 end else if (table_read_done) begin
                     staging <= table_read_word[16 * part +: 16];
@@ -214,20 +231,23 @@ module scp_register_file (
         end
     end
 
-    // Status counters, cleared ahead of any increment
+    // Status counters and sticky flags, cleared ahead of any increment
     reg [15:0] reject_count;
     reg [15:0] missing_count;
     reg clip;
+    reg write_dropped;
 
     always @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
             reject_count <= 16'd0;
             missing_count <= 16'd0;
             clip <= 1'b0;
+            write_dropped <= 1'b0;
         end else if (clear) begin
             reject_count <= 16'd0;
             missing_count <= 16'd0;
             clip <= 1'b0;
+            write_dropped <= 1'b0;
         end else begin
             if (marker_rejected && (reject_count != 16'hffff)) begin
                 reject_count <= reject_count + 16'd1;
@@ -237,6 +257,9 @@ module scp_register_file (
             end
             if (clip_event) begin
                 clip <= 1'b1;
+            end
+            if (write_table & swap_busy) begin
+                write_dropped <= 1'b1;
             end
         end
     end
@@ -249,7 +272,7 @@ module scp_register_file (
             ADDRESS_CONTROL: read_value = {14'd0, swap_pending, run};
             ADDRESS_TURN_NOMINAL: read_value = {4'd0, nominal_length};
             ADDRESS_DELAY: read_value = {7'd0, delay};
-            ADDRESS_STATUS: read_value = {11'd0, clip, swap_pending, active_table, mode};
+            ADDRESS_STATUS: read_value = {10'd0, write_dropped, clip, swap_pending, active_table, mode};
             ADDRESS_REJECT_COUNT: read_value = reject_count;
             ADDRESS_MISSING_COUNT: read_value = missing_count;
             ADDRESS_TURN_LENGTH: read_value = {4'd0, turn_length[21:10]};

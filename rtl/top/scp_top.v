@@ -41,6 +41,7 @@ module scp_top (
     wire [8:0] turn_position;
     wire active_table;
     wire swap_pending;
+    wire swap_settling;
     wire [16:0] length_step;
     wire [14:0] length_residual;
     wire marker_rejected;
@@ -215,6 +216,7 @@ module scp_top (
         .mode(mode),
         .length_step(length_step),
         .length_residual(length_residual),
+        .swap_settling(swap_settling),
         .table_write(table_write),
         .table_read(table_read),
         .table_address(table_address),
@@ -275,6 +277,7 @@ module scp_top (
         .mode(mode),
         .active_table(active_table),
         .swap_pending(swap_pending),
+        .swap_settling(swap_settling),
         .marker_rejected(marker_rejected),
         .marker_missing(marker_missing),
         .clip_event(clip_event),
