@@ -79,6 +79,7 @@ help:
 	@echo "make scan-shift|scan-shift-bad LEVEL=...   scan shift simulation through every chain, and its bad cases"
 	@echo "make flat-timing|flat-timing-bad   flat timing of the top with the lane netlists, and its bad cases"
 	@echo "make check-views|check-views-bad LEVEL=...   the level's hand-off views against each other, and the bad case"
+	@echo "make check-table-pins|check-table-pins-bad   table pin timing at a core reset in the bench, and its bad case"
 
 kit:
 	tclsh scripts/map_kit.tcl
@@ -379,3 +380,28 @@ check-views-bad:
 	@grep -q "^VIEWS FAIL: $(LEVEL): pin scan_en is missing from $(LEVEL).lef " $(VIEWS_CHECK)/$(LEVEL)_bad.log || \
 		{ echo "check_views failed, but not on scan_en"; exit 1; }
 	@echo "check_views rejected the missing pin, as it must"
+
+# Table pin timing at a core reset
+# The bench runs core_reset and workload with a checker bound to both
+# coefficient tables. No table pin may change between core_clk edges.
+.PHONY: check-table-pins check-table-pins-bad
+TABLE_PINS = build/table_pins
+
+check-table-pins:
+	@mkdir -p $(TABLE_PINS)
+	scripts/table_pins | tee $(TABLE_PINS)/check.log
+
+# The check must fail on a copy of rtl/top whose table pin flops have their
+# asynchronous reset back
+check-table-pins-bad:
+	@rm -rf $(TABLE_PINS)/bad
+	@mkdir -p $(TABLE_PINS)/bad/rtl
+	cp -r rtl/top $(TABLE_PINS)/bad/rtl/
+	patch -s -p1 -d $(TABLE_PINS)/bad < tests/cases/table_pins_async.patch
+	@echo "== table_pins on a top whose table pin flops take the asynchronous reset, expecting a failure"
+	@if scripts/table_pins --rtl $(TABLE_PINS)/bad/rtl/top --work $(TABLE_PINS)/bad/work \
+		| tee $(TABLE_PINS)/bad.log; then echo "table_pins passed table pins with asynchronous reset"; exit 1; fi
+	@grep -q "^TABLE PINS FAIL: .*table pins moved" $(TABLE_PINS)/bad.log && \
+		grep -q "^BENCH FAIL .*u_pin_check: table pins moved at " $(TABLE_PINS)/bad.log || \
+		{ echo "table_pins failed, but not on moving table pins"; exit 1; }
+	@echo "table_pins rejected the table pins with asynchronous reset, as it must"

@@ -105,13 +105,31 @@ Each run is one entry of the bench's plusargs list, and ``+period_ns`` sets the 
 Table pins at a reset and writes that meet a swap
 -------------------------------------------------
 
-A table pin that moves between ``core_clk`` edges (S5) cannot be seen at the ports, because the SRAM simulation models sample their pins only at the clock edge, and the sign-off bench may not reach inside the design. The ``core_reset`` run therefore checks only the outcome at the ports. The pin timing was checked with a checker bound to every ``scp_sram_1p256x64``, built with this bench outside sign-off, which flags any change of an enable, write-enable, address or data pin outside the timestep of a ``core_clk`` rising edge. On the RTL before the fix it failed at every core reset of the two runs tried, ``workload`` and ``core_reset`` (it prints the first five moves of each table). A line from ``core_reset``:
+A table pin that moves between ``core_clk`` edges (S5) cannot be seen at the ports, because the SRAM simulation models sample their pins only at the clock edge, and the sign-off bench may not reach inside the design. The ``core_reset`` run therefore checks only the outcome at the ports. The pin timing is checked by ``make check-table-pins``, which builds this bench outside sign-off with a checker (``tests/table_pin_check.sv``) bound to every ``scp_sram_1p256x64`` and runs ``core_reset`` and ``workload``. The checker flags any change of an enable, write-enable, address or data pin outside the timestep of a ``core_clk`` rising edge, and prints the first five moves of each table. Its bad case, ``make check-table-pins-bad``, gives the table pin flops of a copy of ``rtl/top`` their asynchronous reset back and must fail with ``table pins moved``. On the RTL before the fix the checker failed in ``core_reset``. A line from it:
 
 .. code-block:: text
 
    BENCH FAIL scp_tb.dut.u_coef_table0.u_pin_check: table pins moved at 74043.383 ns, 2.128 ns after the core_clk rising edge (enable 0, write_enable 0, address 0)
 
 The random resets of ``core_reset`` passed at the ports on that RTL, because the models write and read only at the edge. With the fix, all twelve runs pass with the checker bound.
+
+The make target uses the SRAM models of the PDK and its models of the clock gate and the multiplexer, with their timing checks removed. The reset flop is modelled behaviourally, because Verilator evaluates the PDK's flop primitive out of order with the clock, and the bench then fails at the first swap. The results of ``core_reset`` are given below. The RTL before the fix was run with ``scripts/table_pins --rtl`` on a copy of its ``rtl/top``, and the bad case gives the same counts. ``workload`` passes on all three, because its only core reset is the one at the start of the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top RTL
+     - ``core_reset``
+     - Pin changes between edges (table 0, table 1)
+   * - Present RTL (``make check-table-pins``)
+     - ``BENCH PASS``
+     - 0, 0
+   * - Before the fix
+     - 10 ``BENCH FAIL`` lines, all from the checker
+     - 131, 69
+   * - Table pin flops with asynchronous reset (``make check-table-pins-bad``)
+     - 10 ``BENCH FAIL`` lines, all from the checker
+     - 131, 69
 
 The ``table_swap`` run of this bench failed on the RTL before the S6 fix, where a write that met the swap reached the new active table:
 
@@ -160,7 +178,7 @@ To run one entry by hand, build with ``verilator --binary --timing --timescale 1
 Own checks
 ----------
 
-The sign-off command judges the bench, coverage, mutants and the gate-level runs. The project adds these checks of its own. CI runs ``make xcheck``, ``make check-scan`` on the placed lane and the bad cases of ``make check-floorplan`` and ``make check-tm2``, and ``make signoff`` runs them all on the routed levels.
+The sign-off command judges the bench, coverage, mutants and the gate-level runs. The project adds these checks of its own. CI runs ``make xcheck``, ``make check-scan`` on the placed lane, ``make check-table-pins`` and the bad cases of ``make check-floorplan``, ``make check-tm2`` and ``make check-table-pins``, and ``make signoff`` runs them all on the routed levels.
 
 .. list-table::
    :header-rows: 1
@@ -180,6 +198,9 @@ The sign-off command judges the bench, coverage, mutants and the gate-level runs
    * - ``make flat-timing``
      - In sta, both levels' routed netlists and SPEFs, with every lane instance annotated, in ``func`` and ``shift`` at the slow and fast corners, one corner a session: setup and hold, the converter ports of each lane (R9), the paths across the lanes' edges and the ``core_clk`` insertion delay of each level
      - a missing lane SPEF, and ``core_clk`` tightened to 6.0 ns (``make flat-timing-bad``)
+   * - ``make check-table-pins``
+     - In the bench runs ``core_reset`` and ``workload``, no enable, write-enable, address or data pin of a coefficient table changes between ``core_clk`` rising edges, so a core reset never moves them inside the macro's hold window (S5)
+     - a copy of ``rtl/top`` whose table pin flops have their asynchronous reset back (``make check-table-pins-bad``)
    * - ``make check-tm2``
      - On the top's GDS, flattened and merged, every TopMetal2 line wider than 5 um keeps 5 um to its neighbours wherever they run side by side for more than 50 um (TM2.bR), straps and rings included
      - generated pairs 4 um apart over 60 um and over 50.005 um (``make check-tm2-bad``)

@@ -35,6 +35,10 @@ step "top: synthesis" \
     make --no-print-directory synth LEVEL=scp_top
 step "both levels: four-state reset check" \
     make --no-print-directory xcheck
+step "top: table pin check on its bad case" \
+    make --no-print-directory check-table-pins-bad
+step "top: table pin check in the bench" \
+    make --no-print-directory check-table-pins
 step "top: TopMetal2 spacing check on its bad case" \
     make --no-print-directory check-tm2-bad
 step "top: early sign-off on the synthesized netlist" \

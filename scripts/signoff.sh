@@ -55,6 +55,8 @@ step "top: sign-off" verdict signoff/scp_top.toml --record
 step "lane: floorplan targets" make --no-print-directory check-routed LEVEL=scp_lane
 step "top: floorplan targets" make --no-print-directory check-routed LEVEL=scp_top
 step "both levels: four-state reset check" make --no-print-directory xcheck
+step "top: table pin check on its bad case" make --no-print-directory check-table-pins-bad
+step "top: table pin check" make --no-print-directory check-table-pins
 step "lane: scan shift on broken chains" make --no-print-directory scan-shift-bad LEVEL=scp_lane
 step "lane: scan shift" make --no-print-directory scan-shift LEVEL=scp_lane
 step "top: scan shift" make --no-print-directory scan-shift LEVEL=scp_top
