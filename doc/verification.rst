@@ -178,7 +178,7 @@ To run one entry by hand, build with ``verilator --binary --timing --timescale 1
 Own checks
 ----------
 
-The sign-off command judges the bench, coverage, mutants and the gate-level runs. The project adds these checks of its own. CI runs ``make xcheck``, ``make check-scan`` on the placed lane, ``make check-table-pins`` and the bad cases of ``make check-floorplan``, ``make check-tm2`` and ``make check-table-pins``, and ``make signoff`` runs them all on the routed levels.
+The sign-off command judges the bench, coverage, mutants and the gate-level runs. The project adds these checks of its own. CI runs ``make xcheck``, ``make check-scan`` on the placed lane, ``make check-table-pins`` and the bad cases of ``make check-floorplan``, ``make check-tm2`` and ``make check-table-pins``, and ``make signoff`` runs them all on the routed levels, with the views check and its bad case.
 
 .. list-table::
    :header-rows: 1
@@ -204,5 +204,8 @@ The sign-off command judges the bench, coverage, mutants and the gate-level runs
    * - ``make check-tm2``
      - On the top's GDS, flattened and merged, every TopMetal2 line wider than 5 um keeps 5 um to its neighbours wherever they run side by side for more than 50 um (TM2.bR), straps and rings included
      - generated pairs 4 um apart over 60 um and over 50.005 um (``make check-tm2-bad``)
+   * - ``make check-views LEVEL=...``
+     - The level's hand-off views agree: the LEF, the Liberty of each corner and the netlist name the same ports with the same directions and bus ranges, the LEF's size equals the routed die, the GDS holds one top cell of the level's name, and the SPEF of each corner and the SDC of each mode are there
+     - a copy of the views whose LEF has lost ``scan_en`` (``make check-views-bad``)
 
 The flat timing script times each level's extracted SPEF with its capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, the RC corners that sign-off uses. The scan shift simulation asserts the resets only before shifting, since with the synchronizers bypassed in test mode a reset port clears the chains directly.

@@ -34,9 +34,18 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
+# Repair again what the timing repair pushed over a limit
+estimate_parasitics -global_routing
+if { [report_electrical "after the timing repair"] > 0 } {
+  repair_design_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+}
+
 # Keep the final estimate for comparison with extraction
 estimate_parasitics -global_routing -spef_file $::env(RESULTS_DIR)/5_1_grt_estimate.spef
-report_electrical "after the timing repair"
+report_electrical "at the end"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
