@@ -3,7 +3,7 @@ SCP integration notes
 
 ``scp_top`` is the hardened SCP block in IHP SG13G2. It holds the four lane partitions, the two coefficient tables and the top's own logic. The top's signal wires run on Metal2 to Metal5 and its supply on TopMetal1 and TopMetal2. You place it in the chip as one hard macro. What it does at its ports is given in *SCP interface*, and its function, floorplan and clocking in *SCP specification*.
 
-The block is not signed off, and the items that remain open are listed at the end. The figures in these notes come from the top's layout of run route-04, whose routed report the flow repeated line for line at commit a0e5881, from the sign-off runs of run signoff-02 on that layout and on the lane's layout of run route-02, and from the flat timing of route-04. Every table is printed by ``scripts/integration_figures``, which reads the build folder and repeats the clock measurements in sta, so the tables can be refreshed after the final run.
+The block is not signed off, and the items that remain open are listed at the end. The figures in these notes come from run signoff-03, the clean ``make signoff`` at commit 2e9cfa3: its layouts of both levels (the top's is run route-08), their sign-off runs and its flat timing. Every table is printed by ``scripts/integration_figures``, which reads the build folder and repeats the clock measurements in sta, so the tables can be refreshed after another run.
 
 Hand-off set
 ------------
@@ -22,7 +22,7 @@ Hand-off set
    * - ``scp_top_slow.lib``, ``scp_top_typ.lib``, ``scp_top_fast.lib``
      - Timing model at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C
    * - ``scp_top.v``
-     - Netlist of the routed top, which instantiates ``scp_lane`` four times without defining it
+     - Netlist of the routed top with the antenna diodes that the GDS holds, which instantiates ``scp_lane`` four times without defining it
    * - ``scp_top_slow.spef``, ``scp_top_typ.spef``, ``scp_top_fast.spef``
      - Parasitics of the top's own nets, with the extracted capacitance scaled by 1.12, 1.0 and 0.88 for the RC corner of each, as sign-off times it
    * - ``scp_top_func.sdc``, ``scp_top_shift.sdc``
@@ -32,7 +32,7 @@ The constraints by mode are also kept as sources in ``constraints/``, and the re
 
 A chip that places the lanes itself uses the lane's own set, which ``make views LEVEL=scp_lane`` writes to ``build/scp_lane/views`` with the same files for ``scp_lane``. That set is optional, except for two files: the top's netlist leaves ``scp_lane`` undefined, so a gate-level simulation, an LVS netlist or a flat timing run of the top also needs ``scp_lane.v`` and the lane's SPEF.
 
-``make check-views LEVEL=scp_top`` holds the set together before you take it. It checks that the LEF, the three Liberty corners and the netlist name the same ports with the same directions and bus ranges, that the LEF's size is the routed die, and that the GDS holds exactly one top cell, ``scp_top``. It passes on the views of both levels, the lane's from run route-02 and the top's from run route-04.
+``make check-views LEVEL=scp_top`` holds the set together before you take it. It checks that the LEF, the three Liberty corners and the netlist name the same ports with the same directions and bus ranges, that the LEF's size is the routed die, and that the GDS holds exactly one top cell, ``scp_top``. It passed on the views of both levels in run signoff-03.
 
 Outline and pins
 ----------------
@@ -217,13 +217,13 @@ The top's own signal wires run on Metal2 to Metal5. You can route nothing over t
    * - Metal1
      - 0
    * - Metal2
-     - 180,570
+     - 119,204
    * - Metal3
-     - 557,217
+     - 489,809
    * - Metal4
-     - 127,395
+     - 77,833
    * - Metal5
-     - 364,235
+     - 381,724
    * - TopMetal1
      - 0
    * - TopMetal2
@@ -286,22 +286,22 @@ The specification's static IR-drop limit is 3% per rail for the two levels toget
      - 1.5%
    * - scp_top
      - VDD
-     - 0.059%
-     - 0.713 mV
+     - 0.061%
+     - 0.734 mV
      - 1.5%
    * - scp_top
      - VSS
-     - 0.063%
-     - 0.753 mV
+     - 0.058%
+     - 0.695 mV
      - 1.5%
    * - both levels
      - VDD
-     - 0.128%
+     - 0.129%
      - 
      - 3%
    * - both levels
      - VSS
-     - 0.105%
+     - 0.100%
      - 
      - 3%
 
@@ -328,7 +328,7 @@ Your own TopMetal2 lines fall under the rule where they are wider than 5 um. Suc
 Clocks
 ------
 
-``core_clk`` enters at the centre of the south edge (x = 1,478.88 um) and runs up the middle channel to the north strip, where it branches to the four lanes, the strip's registers and the tables. ``ring_clk`` enters in the east part of the north edge (x = 2,295.36 um) and clocks only the ring node. Sign-off and flat timing drive each clock pin with an ``sg13g2_buf_4``, and the insertion delays below are measured from the pin, with the 5% derate on early and late arrivals. The mean is the average over the pins of the midpoint between early and late. The figures were measured in sta on the netlists of the top and the four lanes with their parasitics, one corner a session, on the layout of run route-04.
+``core_clk`` enters at the centre of the south edge (x = 1,478.88 um) and runs up the middle channel to the north strip, where it branches to the four lanes, the strip's registers and the tables. ``ring_clk`` enters in the east part of the north edge (x = 2,295.36 um) and clocks only the ring node. Sign-off and flat timing drive each clock pin with an ``sg13g2_buf_4``, and the insertion delays below are measured from the pin, with the 5% derate on early and late arrivals. The mean is the average over the pins of the midpoint between early and late. The figures were measured in sta on the netlists of the top and the four lanes with their parasitics, one corner a session, on the layouts of run signoff-03.
 
 .. list-table:: Clock insertion delay from the clock pin
    :header-rows: 1
@@ -341,78 +341,78 @@ Clocks
      - Mean (ns)
    * - ``core_clk``, every register
      - slow
-     - 7520
-     - 1.743
-     - 2.861
-     - 2.430
+     - 7522
+     - 1.756
+     - 2.879
+     - 2.452
    * - ``core_clk``, the top's own
      - slow
-     - 768
-     - 2.010
-     - 2.861
-     - 2.530
+     - 770
+     - 2.064
+     - 2.879
+     - 2.560
    * - ``core_clk``, the lanes'
      - slow
      - 6752
-     - 1.743
-     - 2.858
-     - 2.419
+     - 1.756
+     - 2.825
+     - 2.439
    * - ``ring_clk``, every register
      - slow
      - 73
-     - 0.818
-     - 0.965
-     - 0.892
+     - 0.716
+     - 0.853
+     - 0.788
    * - ``core_clk``, every register
      - typ
-     - 7520
-     - 1.129
-     - 1.860
-     - 1.567
+     - 7522
+     - 1.150
+     - 1.854
+     - 1.580
    * - ``core_clk``, the top's own
      - typ
-     - 768
-     - 1.248
-     - 1.813
-     - 1.597
+     - 770
+     - 1.299
+     - 1.854
+     - 1.617
    * - ``core_clk``, the lanes'
      - typ
      - 6752
-     - 1.129
-     - 1.860
-     - 1.564
+     - 1.150
+     - 1.839
+     - 1.576
    * - ``ring_clk``, every register
      - typ
      - 73
-     - 0.518
-     - 0.616
-     - 0.568
+     - 0.450
+     - 0.544
+     - 0.502
    * - ``core_clk``, every register
      - fast
-     - 7520
-     - 0.782
-     - 1.317
-     - 1.092
+     - 7522
+     - 0.810
+     - 1.302
+     - 1.100
    * - ``core_clk``, the top's own
      - fast
-     - 768
-     - 0.846
-     - 1.242
-     - 1.089
+     - 770
+     - 0.889
+     - 1.302
+     - 1.105
    * - ``core_clk``, the lanes'
      - fast
      - 6752
-     - 0.782
-     - 1.317
-     - 1.092
+     - 0.810
+     - 1.301
+     - 1.100
    * - ``ring_clk``, every register
      - fast
      - 73
-     - 0.353
-     - 0.415
-     - 0.385
+     - 0.304
+     - 0.365
+     - 0.341
 
-Sign-off of run signoff-02 timed both modes at the three corners, with each lane as its timing model:
+Sign-off of run signoff-03 timed both modes at the three corners, with each lane as its timing model:
 
 .. list-table:: Sign-off slack of the top
    :header-rows: 1
@@ -423,28 +423,28 @@ Sign-off of run signoff-02 timed both modes at the three corners, with each lane
      - Hold (ns)
    * - func
      - slow
-     - +0.343
-     - +0.166
+     - -0.160
+     - +0.212
    * - func
      - typ
-     - +1.391
-     - +0.094
+     - +1.374
+     - +0.160
    * - func
      - fast
-     - +1.888
-     - +0.045
+     - +1.869
+     - +0.101
    * - shift
      - slow
-     - +2.413
-     - +0.166
+     - +1.030
+     - +0.212
    * - shift
      - typ
-     - +5.023
-     - +0.094
+     - +4.078
+     - +0.160
    * - shift
      - fast
-     - +6.382
-     - +0.045
+     - +5.734
+     - +0.100
 
 Converter port
 ~~~~~~~~~~~~~~
@@ -466,59 +466,59 @@ The block leaves 65% of the period outside it in each direction: an input delay 
    * - ``adc_sample`` capture
      - slow
      - 48
-     - 2.428
-     - 2.203
-     - 2.637
-     - 0.435
-     - -0.002
-     - -0.102
+     - 2.449
+     - 2.217
+     - 2.606
+     - 0.389
+     - -0.003
+     - -0.111
    * - ``dac_code`` launch
      - slow
      - 56
-     - 2.521
-     - 2.376
-     - 2.722
-     - 0.346
-     - +0.090
-     - -0.010
+     - 2.541
+     - 2.391
+     - 2.690
+     - 0.300
+     - +0.089
+     - -0.019
    * - ``adc_sample`` capture
      - typ
      - 48
-     - 1.573
-     - 1.420
-     - 1.702
-     - 0.282
+     - 1.585
+     - 1.444
+     - 1.682
+     - 0.238
      - +0.005
-     - -0.024
+     - -0.033
    * - ``dac_code`` launch
      - typ
      - 56
-     - 1.646
-     - 1.546
-     - 1.771
-     - 0.225
-     - +0.079
-     - +0.050
+     - 1.658
+     - 1.570
+     - 1.751
+     - 0.181
+     - +0.078
+     - +0.041
    * - ``adc_sample`` capture
      - fast
      - 48
-     - 1.105
-     - 0.982
-     - 1.196
-     - 0.214
-     - +0.013
-     - +0.016
+     - 1.112
+     - 1.013
+     - 1.180
+     - 0.168
+     - +0.012
+     - +0.007
    * - ``dac_code`` launch
      - fast
      - 56
-     - 1.166
-     - 1.080
-     - 1.254
-     - 0.174
-     - +0.075
-     - +0.078
+     - 1.174
+     - 1.111
+     - 1.239
+     - 0.128
+     - +0.074
+     - +0.069
 
-Flat timing of run route-04 meets the budgets with +0.541 ns of setup slack on ``adc_sample`` and +1.741 ns on ``dac_code`` at the slow corner, and at least +0.167 ns of hold slack on both at the fast corner.
+Flat timing of run signoff-03 meets the budgets with +0.533 ns of setup slack on ``adc_sample`` and +1.805 ns on ``dac_code`` at the slow corner, and at least +0.113 ns of hold slack on both at the fast corner.
 
 The Liberty views hold no clock uncertainty and no on-chip-variation derate, because ``write_timing_model`` leaves both out, so your chip-level timing must add them. The table compares the slow corner's Liberty with flat timing on the worst bit of each lane. For an input the figure is the setup time at the port against the capture edge at the ``core_clk`` pin, without the uncertainty. For an output it is the clock-to-output delay at the 10 fF load of the constraints. The Liberty's slack puts its arc into the same budget, with the reference arrival and the 0.26 ns uncertainty of the flat path.
 
@@ -536,69 +536,69 @@ The Liberty views hold no clock uncertainty and no on-chip-variation derate, bec
    * - u_lane0
      - ``adc_sample[1]`` fall
      - setup at the port
-     - -0.378
-     - -0.178
-     - +0.541
-     - +0.341
-     - -0.200
+     - -0.393
+     - -0.222
+     - +0.533
+     - +0.362
+     - -0.171
    * - u_lane0
      - ``dac_code[5]`` rise
      - clock to output
-     - 3.256
-     - 2.636
-     - +2.014
-     - +2.634
-     - +0.620
+     - 3.269
+     - 2.705
+     - +2.024
+     - +2.588
+     - +0.564
    * - u_lane1
      - ``adc_sample[13]`` fall
      - setup at the port
-     - -0.406
-     - -0.289
-     - +0.569
-     - +0.451
-     - -0.118
+     - -0.492
+     - -0.417
+     - +0.633
+     - +0.557
+     - -0.076
    * - u_lane1
      - ``dac_code[19]`` rise
      - clock to output
-     - 3.288
-     - 2.745
-     - +1.983
-     - +2.525
-     - +0.542
+     - 3.377
+     - 2.898
+     - +1.915
+     - +2.395
+     - +0.480
    * - u_lane2
      - ``adc_sample[25]`` fall
      - setup at the port
-     - -0.620
-     - -0.496
-     - +0.782
-     - +0.659
-     - -0.123
+     - -0.595
+     - -0.517
+     - +0.735
+     - +0.657
+     - -0.078
    * - u_lane2
      - ``dac_code[33]`` rise
      - clock to output
-     - 3.529
-     - 2.955
-     - +1.741
-     - +2.315
-     - +0.574
+     - 3.488
+     - 2.997
+     - +1.805
+     - +2.296
+     - +0.491
    * - u_lane3
      - ``adc_sample[37]`` fall
      - setup at the port
-     - -0.446
-     - -0.260
-     - +0.608
-     - +0.423
-     - -0.185
+     - -0.458
+     - -0.296
+     - +0.598
+     - +0.436
+     - -0.162
    * - u_lane3
      - ``dac_code[47]`` rise
      - clock to output
-     - 3.332
-     - 2.719
-     - +1.938
-     - +2.551
-     - +0.613
+     - 3.341
+     - 2.778
+     - +1.952
+     - +2.515
+     - +0.563
 
-The Liberty gives ``dac_code`` a clock-to-output 0.54 to 0.62 ns shorter than flat timing, and ``adc_sample`` a setup time 0.12 to 0.20 ns longer. Both differences fit a shorter clock path to the lanes' flops in the Liberty. The views are written from the SPEF at its extracted capacitance and with no drive on the clock pin, while flat timing scales the capacitance by 1.12 and drives the pin with ``sg13g2_buf_4``. The share of each cause has not been measured. When you time the converter interface with the Liberty at the slow corner, add 0.62 ns to the ``dac_code`` clock-to-output, or use the flat figures above.
+The Liberty gives ``dac_code`` a clock-to-output 0.48 to 0.56 ns shorter than flat timing, and ``adc_sample`` a setup time 0.08 to 0.17 ns longer. Both differences fit a shorter clock path to the lanes' flops in the Liberty. The views now read the SPEF with its capacitance scaled to the corner, as flat timing does, but they are written with no drive on the clock pin, while flat timing drives it with ``sg13g2_buf_4``, and ``write_timing_model`` leaves out the clock uncertainty and the derates. The share of each cause has not been measured. When you time the converter interface with the Liberty at the slow corner, add 0.56 ns to the ``dac_code`` clock-to-output, or use the flat figures above.
 
 Resets
 ------
@@ -626,7 +626,7 @@ The two resets are independent, and you may release them in either order, since 
 Test
 ----
 
-The block has full scan with 28 chains, split by clock domain. ``scan_in`` and ``scan_out`` bits [6j+5:6j] carry lane j's six chains, bits [26:24] the top's ``core_clk`` chains and bit 27 its ``ring_clk`` chain. The longest chain has 281 flops, so a full load takes 281 shift cycles (11.24 us at 25 MHz). The scan shift simulation of run signoff-02 shifted every chain of the routed top, 7,557 flops in all.
+The block has full scan with 28 chains, split by clock domain. ``scan_in`` and ``scan_out`` bits [6j+5:6j] carry lane j's six chains, bits [26:24] the top's ``core_clk`` chains and bit 27 its ``ring_clk`` chain. The longest chain has 281 flops, so a full load takes 281 shift cycles (11.24 us at 25 MHz). The scan shift simulation of run signoff-03 shifted every chain of the routed top, 7,559 flops in all.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -644,7 +644,7 @@ The block has full scan with 28 chains, split by clock domain. ``scan_in`` and `
    * - scp_top
      - core_clk
      - 3
-     - 254
+     - 254 and 255
      - scan_in[24], scan_in[25], scan_in[26]
    * - scp_top
      - ring_clk
@@ -671,19 +671,19 @@ The block has full scan with 28 chains, split by clock domain. ``scan_in`` and `
      - both 40 ns (25 MHz)
      - 40% of 40 ns in and out
 
-Both budgets are taken against the mean clock arrival, as for the other ports. ``scan_en`` also opens every clock gate, and ``test_mode`` bypasses every reset synchronizer, in the top and in each lane. A reset pin therefore clears the chains directly in test mode, so you must assert the resets only before shifting. In the shift mode sign-off of run signoff-02 gave +2.413 ns of setup slack at the slow corner and +0.045 ns of hold slack at the fast corner.
+Both budgets are taken against the mean clock arrival, as for the other ports. ``scan_en`` also opens every clock gate, and ``test_mode`` bypasses every reset synchronizer, in the top and in each lane. A reset pin therefore clears the chains directly in test mode, so you must assert the resets only before shifting. In the shift mode sign-off of run signoff-03 gave +1.030 ns of setup slack at the slow corner and +0.100 ns of hold slack at the fast corner.
 
 Kit remapping and sky130 reference
 ----------------------------------
 
 *Kit remapping* lists every SRAM macro and clock cell that the RTL reaches through a wrapper, in both kits, with the macro sizes from the kits' LEF. ``make kit`` writes the table again, together with the wrappers in ``rtl/kit/ihp`` and ``rtl/kit/sky130``, from the installed kits.
 
-The sky130 reference netlists are synthesized only, from the same RTL with the sky130 wrappers. ``make sky130 LEVEL=scp_lane`` and ``make sky130 LEVEL=scp_top`` write ``build/scp_lane_sky130/synth.v`` and ``build/scp_top_sky130/synth.v``, and the top's netlist instantiates ``scp_lane`` without defining it. Both passed every run of the block testbench in run signoff-02.
+The sky130 reference netlists are synthesized only, from the same RTL with the sky130 wrappers. ``make sky130 LEVEL=scp_lane`` and ``make sky130 LEVEL=scp_top`` write ``build/scp_lane_sky130/synth.v`` and ``build/scp_top_sky130/synth.v``, and the top's netlist instantiates ``scp_lane`` without defining it. Both passed every run of the block testbench in run signoff-03.
 
 Open items
 ----------
 
-The block is not signed off. The items below stand in the sign-off report of run signoff-02 and in ``signoff/pending``.
+The block is not signed off. The items below stand in the sign-off report of run signoff-03 and in ``signoff/pending``.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -692,26 +692,19 @@ The block is not signed off. The items below stand in the sign-off report of run
      - Item
      - Figure
    * - scp_top
-     - electrical slew/func/slow_1p08V_125C
-     - 9 pins over; worst lane_antenna_1080/A 2.991 ns (at most 2.507), u_register_file/reject_count[7]$_DFFE_PN0P_/SCD 2.75 ns (at most 2.507)
+     - slack setup/func/slow_1p08V_125C
+     - -0.15953 ns (at least 0), u_turn_tracker/turn_length[4]$_DFFE_PN0P_/Q to u_turn_tracker/u_length_gate/clock_gate/GATE; 5 of 2695 endpoints miss, by 0.2694 ns in all
    * - scp_top
-     - electrical capacitance/func/slow_1p08V_125C
-     - 4 pins over; worst u_exchange/history_word[36]$_DFF_PN0_/Q 813.8 fF (at most 600), u_exchange/difference_word[44]$_DFF_PN0_/Q 710.5 fF (at most 600)
-   * - scp_top
-     - electrical capacitance/func/typ_1p20V_25C
-     - 2 pins over; worst u_exchange/history_word[36]$_DFF_PN0_/Q 729.8 fF (at most 600), u_exchange/difference_word[44]$_DFF_PN0_/Q 637.6 fF (at most 600)
-   * - scp_top
-     - electrical capacitance/func/fast_1p32V_m40C
-     - 1 pins over; worst u_exchange/history_word[36]$_DFF_PN0_/Q 646 fF (at most 600)
+     - electrical pending/*
+     - nothing fails under the pending row scp_top:electrical: remove the row
    * - pending
-     - ``scp_top:electrical``
-     - at the slow corner 9 pins over the slew limit (worst lane_antenna_1080/A 2.991 ns, limit 2.507) and 4 over the capacitance limit (worst u_exchange/history_word[36]$_DFF_PN0_/Q 813.8 fF, limit 600), run signoff-02 on route-04. The bus band's wires carry more capacitance than the repair's estimates, and a repair after routing made them worse (route-05).
+     - ``scp_top:slack:setup/func/slow_1p08V_125C``
+     - -0.160 ns at the slow corner in func, 5 endpoints of the turn tracker missing by 0.269 ns in all (worst the enable of u_turn_tracker/u_length_gate, driven by one sg13g2_nand2_1 through 77 fF), run signoff-03 on route-08. These paths lie in the crowded centre of the north strip, where detailed routing needed 39 iterations. Route-04 met them.
    * - pending
      - ``release_run``
-     - make signoff has not run from a clean checkout in one go. Its steps were run one at a time on the committed scripts (runs route-04 and signoff-02).
+     - make signoff ran once from a clean checkout, at commit 2e9cfa3 (run signoff-03): the lane gives SIGNOFF PASS, the top SIGNOFF FAIL on the setup row above and on the electrical row that this list still held, under which nothing failed.
 
 These points of the hand-off set also remain open:
 
-- The netlists leave out the antenna diodes (``sg13g2_antennanp``) that the GDS holds, 1,205 in the top and 51 in each lane, so an LVS netlist must be written from the routed database with them. Flat timing writes such netlists for its own use.
 - The Liberty views declare ``VDD`` and ``VSS`` as plain input pins, not as supply pins, so your tools must be told to treat them as supply.
 - The IR-drop figures hold for straps kept at the supply along their length, and the drop along a strap fed at its ends is the estimate above.

@@ -156,7 +156,57 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - 0
      - 0 (KLayout)
      - 840,503 and 4,318,961
+   * - route-06
+     - 6be5b14 with the two scripts of 8778c2f
+     - ``scp_top``
+     - GDS from route-04's clock tree, fitted wire capacitance, repeated repair
+     - -0.118 (flow)
+     - -0.235 (flow)
+     - not judged
+     - 0
+     - 0 (router)
+     - 4,318,961
+   * - route-07
+     - 9780417
+     - ``scp_top``
+     - stopped in global routing (GRT-0232)
+     - not reached
+     - not reached
+     - not reached
+     - 1 to 2 tracks in 10 gcells
+     - not routed
+     - 4,318,961
+   * - route-08
+     - 2e9cfa3
+     - ``scp_top``
+     - GDS, in run signoff-03; detailed routing took 39 iterations
+     - see signoff-03
+     - see signoff-03
+     - see signoff-03
+     - 0
+     - 0 (router)
+     - 4,318,961
+   * - signoff-03
+     - 2e9cfa3
+     - ``scp_lane``, ``scp_top``
+     - clean ``make signoff``, own checks
+     - lane +0.206, top -0.160
+     - top -0.269
+     - lane +0.051, top +0.100
+     - 0
+     - 0 (KLayout)
+     - 840,503 and 4,318,961
+   * - route-09
+     - outside the flow, on route-08
+     - ``scp_top``
+     - sizing repair on the routed database, detailed routing not finished
+     - +0.063 (estimate on sign-off's parasitics)
+     - not judged
+     - not judged
+     - 0
+     - 87 (router, unfinished)
+     - 4,318,961
 
-Records: synth-01.rst, place-01.rst, place-02.rst, sky130-01.rst, route-01.rst, route-02.rst, signoff-01.rst, route-03.rst, route-04.rst, route-05.rst, signoff-02.rst.
+Records: synth-01.rst, place-01.rst, place-02.rst, sky130-01.rst, route-01.rst, route-02.rst, signoff-01.rst, route-03.rst, route-04.rst, route-05.rst, signoff-02.rst, route-06.rst, route-07.rst, route-08.rst, signoff-03.rst, route-09.rst.
 
 Timing from route-03 on is sign-off's, with the capacitance of the slow and fast RC corners, except where the table says the flow's. Hold is the worst of the slow and fast corners.

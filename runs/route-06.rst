@@ -1,5 +1,5 @@
 route-06: wire capacitance fitted to extraction, and the repair repeated after global routing
-============================================================================================
+=============================================================================================
 
 Run route-04 left 9 pins over the slew limit and 4 over the capacitance limit at the slow corner. Seven of the slew misses and both exchange-word capacitance misses sit on two nets, ``history_word[36]`` and ``difference_word[44]``. The other two slew misses are 6 ps over on one register-file net, and the two table outputs (``u_coef_table1`` ``A_DOUT[27]`` and ``[26]``) are 8 and 3 fF over the macro's 64 fF.
 

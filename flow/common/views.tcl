@@ -10,8 +10,7 @@ puts $channel [join $constraints "\n"]
 close $channel
 
 # Scale the extracted capacitance to the corner, as sign-off does: 1.12 at the
-# slow corner and 0.88 at the fast one. Unscaled, the slow view made the
-# lane's outputs 0.6 ns earlier than flat timing (run route-04).
+# slow corner and 0.88 at the fast one
 set corner $::env(CORNERS)
 set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
 set spef $::env(RESULTS_DIR)/6_9_views_$corner.spef
