@@ -153,7 +153,7 @@ The sign-off mutant check leaves some mutants alive that no run can catch, becau
      - Why the ports cannot show it
    * - A lane's history window or history read address without reset
      - Both are reloaded from the history store and the write pointer within 11 cycles of the lane leaving reset. Every DAC code stays zero until the tracker locks, at least three turns later.
-   * - ``ctrl_slot`` without reset
+   * - ``coef_slot``, which drives the lanes' ``ctrl_slot``, without reset
      - The lanes are in reset whenever the top's core logic is, and they leave it two edges later. The top loads ``ctrl_slot`` in every cycle, so by then it holds a value formed from the reset state.
    * - One bit of the wrap test 2e >= T of the marker error
      - The bit moves the wrap point by 16 samples. The wrap decides only for a marker about T/2 from its prediction, at least 236 samples since T is never below 504 samples, and such a marker is outside the 16-sample window whichever way it wraps, so it is rejected either way.
