@@ -31,4 +31,4 @@ The session's own timing matched sign-off before the repair (-0.160 ns). The rep
    [INFO DRT-0199]   Number of violations = 164.
    [INFO DRT-0199]   Number of violations = 87.
 
-Detailed routing of those nets met the same crowded region as route-08 and stood at 87 markers after six iterations, over 50 minutes, and the session was stopped there. Neither a routed result, its extraction nor a sign-off run of it exists, so the trial has shown only that the sizing closes the paths on the routed parasitics. Whether the rerouted nets keep that margin is not known.
+Detailed routing of those nets met the same crowded region as route-08 and stood at 87 markers after six iterations, over 50 minutes, and the OpenROAD session was stopped there. Neither a routed result, its extraction nor a sign-off run of it exists, so the trial has shown only that the sizing closes the paths on the routed parasitics. Whether the rerouted nets keep that margin is not known.
