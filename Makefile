@@ -71,7 +71,7 @@ help:
 	@echo "make synth|floorplan|place LEVEL=scp_lane|scp_top"
 	@echo "make ci-flow                       lane through placement and scan, with the floorplan check"
 	@echo "make check-floorplan [LEVEL=...]   placed level against its floorplan and scan targets"
-	@echo "make scan|cts|route|final|views LEVEL=...   scan chains to GDS and the routed views"
+	@echo "make scan|cts|route|eco|final|views LEVEL=...   scan chains to GDS and the routed views"
 	@echo "make check-scan|check-routed LEVEL=scp_lane      stitched chains and the routed level"
 	@echo "make sky130 LEVEL=...              sky130 reference netlist"
 	@echo "make xcheck                        four-state reset check of the IHP netlists"
@@ -151,9 +151,13 @@ ci:
 
 # Every level to GDS, then the sign-off command and the project's own checks.
 # It takes hours, so it stays out of CI.
-.PHONY: signoff
+.PHONY: signoff release
 signoff:
 	scripts/signoff.sh
+
+# The same, with the release bars on both IHP levels' sign-off runs
+release:
+	SIGNOFF_RELEASE=1 scripts/signoff.sh
 
 # The lane through placement and scan stitching, then its floorplan check
 ci-flow:
@@ -185,20 +189,22 @@ check-floorplan-bad:
 # their dates are consistent.
 common_scan = flow/common/scan_stitch.tcl
 common_cts = flow/common/clock.tcl flow/common/detour.tcl
+common_eco = flow/common/eco.tcl flow/common/scale_spef.tcl $(wildcard constraints/*)
 common_final = flow/common/route_report.tcl
-common_views = flow/common/views.tcl flow/common/mode_sdc.tcl $(wildcard constraints/*)
+common_views = flow/common/views.tcl flow/common/scale_spef.tcl flow/common/mode_sdc.tcl $(wildcard constraints/*)
 
 define route_hashes
 $(1)_scan_hash := $$(call hash,$$($(1)_place_hash),$(common_scan))
 $(1)_cts_hash := $$(call hash,$$($(1)_scan_hash),$(common_cts))
 $(1)_route_hash := $$(call hash,$$($(1)_cts_hash),)
-$(1)_final_hash := $$(call hash,$$($(1)_route_hash),$(common_final) $(2))
+$(1)_eco_hash := $$(call hash,$$($(1)_route_hash),$(common_eco))
+$(1)_final_hash := $$(call hash,$$($(1)_eco_hash),$(common_final) $(2))
 $(1)_views_hash := $$(call hash,$$($(1)_final_hash),$(common_views))
 endef
 $(eval $(call route_hashes,scp_lane))
 $(eval $(call route_hashes,scp_top,build/scp_lane/views/scp_lane.gds))
 
-.PHONY: scan cts route final views check-scan check-routed
+.PHONY: scan cts route eco final views check-scan check-routed
 
 # Stitch the scan chains by location
 scan: $(call stamp,scan)
@@ -224,10 +230,20 @@ $(call stamp,route): $(call stamp,cts)
 	$(ORFS) do-route
 	@touch $@
 
+# Repair setup on the extracted routed level by sizing and pin swaps, and
+# route the changed nets again (flow/common/eco.tcl)
+eco: $(call stamp,eco)
+
+$(call stamp,eco): $(call stamp,route)
+	@echo "== $(LEVEL): setup repair on the routed level"
+	$(foreach pass,extract repair check,$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco_$(pass) ECO_PASS=$(pass) &&) true
+	@touch $@
+
 # Write the final database, its report and the GDS
 final: $(call stamp,final)
 
-$(call stamp,final): $(call stamp,route)
+$(call stamp,final): $(call stamp,eco)
 	@echo "== $(LEVEL): final database and GDS"
 	$(ORFS) do-finish do-gds
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_report.tcl RUN_LOG_NAME_STEM=6_9_report

@@ -1,11 +1,19 @@
 #!/usr/bin/env bash
 # Full build and sign-off
+# With SIGNOFF_RELEASE=1 (make release), each IHP level's sign-off run also
+# applies the release bars (signoff run --release), under which an open item
+# fails.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 label=signoff
 source scripts/steps.sh
 jobs=${SIGNOFF_JOBS:-8}
+bars=(--record)
+if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+    label=release
+    bars+=(--release)
+fi
 
 # Run the sign-off command on one level and keep its verdict
 verdict() {
@@ -45,11 +53,11 @@ step "lane: RTL to GDS and views" make --no-print-directory views LEVEL=scp_lane
 
 # Sign off the lane and the sky130 reference while the top is built. The top's
 # sign-off reads the lane's report, so it waits for them.
-jobs=4 step_beside "lane: sign-off" verdict signoff/scp_lane.toml --record
+jobs=4 step_beside "lane: sign-off" verdict signoff/scp_lane.toml "${bars[@]}"
 jobs=4 step_beside "sky130: reference netlists and their sign-off" sky130_reference
 step "top: RTL to GDS and the hand-off views" make --no-print-directory views LEVEL=scp_top
 join_steps
-step "top: sign-off" verdict signoff/scp_top.toml --record
+step "top: sign-off" verdict signoff/scp_top.toml "${bars[@]}"
 
 # Run the project's own checks
 step "lane: floorplan targets" make --no-print-directory check-routed LEVEL=scp_lane

@@ -9,26 +9,11 @@ set channel [open $::env(RESULTS_DIR)/6_9_views.sdc w]
 puts $channel [join $constraints "\n"]
 close $channel
 
-# Scale the extracted capacitance to the corner, as sign-off does: 1.12 at the
-# slow corner and 0.88 at the fast one
+# Scale the extracted capacitance to the corner, as sign-off does
+source $::env(FLOW_COMMON)/scale_spef.tcl
 set corner $::env(CORNERS)
-set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
 set spef $::env(RESULTS_DIR)/6_9_views_$corner.spef
-set input [open $::env(RESULTS_DIR)/6_final.spef]
-set output [open $spef w]
-set scaled 0
-while { [gets $input line] >= 0 } {
-  if { !$scaled && $line == "*C_UNIT 1 PF" } {
-    set line "*C_UNIT $scale PF"
-    set scaled 1
-  }
-  puts $output $line
-}
-close $input
-close $output
-if { !$scaled } {
-  error "6_final.spef has no *C_UNIT 1 PF line to scale"
-}
+scale_spef $::env(RESULTS_DIR)/6_final.spef $spef $corner
 
 # Load one corner alone (CORNERS) with the extracted parasitics
 source $::env(SCRIPTS_DIR)/load.tcl
