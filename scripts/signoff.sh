@@ -57,7 +57,10 @@ jobs=4 step_beside "lane: sign-off" verdict signoff/scp_lane.toml "${bars[@]}"
 jobs=4 step_beside "sky130: reference netlists and their sign-off" sky130_reference
 step "top: RTL to GDS and the hand-off views" make --no-print-directory views LEVEL=scp_top
 join_steps
-step "top: sign-off" verdict signoff/scp_top.toml "${bars[@]}"
+
+# Sign off the top while the project's own checks run, which need one or two
+# cores and read only the built levels
+jobs=${SIGNOFF_TOP_JOBS:-12} step_beside "top: sign-off" verdict signoff/scp_top.toml "${bars[@]}"
 
 # Run the project's own checks
 step "lane: floorplan targets" make --no-print-directory check-routed LEVEL=scp_lane
@@ -74,5 +77,6 @@ step "top: TopMetal2 spacing" make --no-print-directory check-tm2
 step "lane: views check on its bad case" make --no-print-directory check-views-bad LEVEL=scp_lane
 step "lane: views check" make --no-print-directory check-views LEVEL=scp_lane
 step "top: views check" make --no-print-directory check-views LEVEL=scp_top
+join_steps
 
 finish

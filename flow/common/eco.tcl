@@ -4,10 +4,13 @@
 # global-route estimate, so that a path met at global routing misses once the
 # layout is extracted (run route-08). This stage extracts the routed level,
 # scales the capacitance to each corner as sign-off does, and repairs setup in
-# the functional mode by sizing up cells and swapping pins alone: no cell or net
-# is added. Unchanged cells are locked while the resized ones are legalized, so
-# that only the nets of changed cells are routed again. With nothing under the
-# margin it writes the routed database unchanged.
+# the functional mode by taking out buffers on the failing paths, sizing up
+# cells and swapping pins: no cell is added. Global-route repair can leave
+# strings of a dozen buffers in series on a path (run route-10). Unchanged
+# cells are locked while the changed ones are legalized, so that only the nets
+# of changed cells are routed again. Rerouting those nets in a crowded region
+# cost up to 0.08 ns of the estimate (run route-10), hence the margin. With
+# nothing under the margin it writes the routed database unchanged.
 #
 # It runs in three sessions (ECO_PASS), because extraction rewrites the wires
 # that join the lanes' and tables' off-grid pins in a form that the detailed
@@ -19,7 +22,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set ::eco_pass $::env(ECO_PASS)
-set ::eco_margin 0.05
+set ::eco_margin 0.15
 set ::eco_label [dict get {extract before repair before check after} $::eco_pass]
 read_db $::env(RESULTS_DIR)/[dict get {extract 5_3_fillcell.odb repair 5_3_fillcell.odb \
   check 5_route.odb} $::eco_pass]
@@ -38,6 +41,7 @@ proc eco_report { } {
   puts [format "ECO %s: worst setup slack %.3f ns, worst hold slack %.3f ns" $::eco_label \
     [worst_slack -max] [worst_slack -min]]
   report_checks -path_delay max -group_path_count 5 -format end -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
 # Extract the level and write its parasitics at each corner, with the
@@ -76,42 +80,50 @@ if { [worst_slack -max] >= $::eco_margin } {
 }
 
 
+# Name each pin's net on a cell
+proc eco_connections { inst } {
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend connections [[$iterm getMTerm] getName] [expr { $net == "NULL" ? "" : [$net getName] }]
+  }
+  return $connections
+}
+
 # Remember each cell's master, its connections and its placement status
+remove_fillers
 array set master {}
 array set pins {}
 array set status {}
 foreach inst [$::eco_block getInsts] {
   set name [$inst getName]
   set master($name) [[$inst getMaster] getName]
-  set connections {}
-  foreach iterm [$inst getITerms] {
-    lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
-  }
-  set pins($name) $connections
+  set pins($name) [eco_connections $inst]
 }
 
-# Size up and swap pins on the failing paths
-remove_fillers
+# Take out buffers, size up and swap pins on the failing paths
 global_route -start_incremental
-repair_timing -setup -setup_margin $::eco_margin -sequence "sizeup,swap" \
-  -skip_buffer_removal -skip_gate_cloning -skip_buffering -verbose
+repair_timing -setup -setup_margin $::eco_margin -sequence "unbuffer,sizeup,swap" \
+  -skip_gate_cloning -skip_buffering -verbose
 
 # Find the changed cells: a new master or new connections
 set changed {}
 foreach inst [$::eco_block getInsts] {
   set name [$inst getName]
-  set connections {}
-  foreach iterm [$inst getITerms] {
-    lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
-  }
   if { ![info exists master($name)] } {
     error "ECO: repair_timing added cell $name"
   }
-  if { $master($name) != [[$inst getMaster] getName] || $pins($name) != $connections } {
+  if { $master($name) != [[$inst getMaster] getName] || $pins($name) != [eco_connections $inst] } {
     lappend changed $inst
   }
 }
-puts "ECO: [llength $changed] cells changed"
+set removed 0
+foreach name [array names master] {
+  if { [$::eco_block findInst $name] == "NULL" } {
+    incr removed
+  }
+}
+puts "ECO: [llength $changed] cells changed, $removed buffers taken out"
 
 # Legalize the changed cells alone: lock every other placed cell meanwhile
 foreach inst [$::eco_block getInsts] {
