@@ -4,9 +4,8 @@
 # global-route estimate, so that a path met at global routing misses once the
 # layout is extracted (run route-08). This stage extracts the routed level,
 # scales the capacitance to each corner as sign-off does, and repairs setup in
-# the functional mode by taking out buffers on the failing paths, sizing up
-# cells and swapping pins: no cell is added. Global-route repair can leave
-# strings of a dozen buffers in series on a path (run route-10). Unchanged
+# the functional mode by taking out strings of buffers in series on the failing
+# paths, sizing up cells and swapping pins: no cell is added. Unchanged
 # cells are locked while the changed ones are legalized, so that only the nets
 # of changed cells are routed again. Rerouting those nets in a crowded region
 # cost up to 0.08 ns of the estimate (run route-10), hence the margin. With
@@ -101,6 +100,48 @@ foreach inst [$::eco_block getInsts] {
   set pins($name) [eco_connections $inst]
 }
 
+# Take out strings of buffers in series on the paths under the margin: each
+# buffer whose input net comes from another buffer and has no other load.
+# Such a string of 18 buffers, 0.12 ns each, ran in a zigzag inside 50 um on
+# the turn tracker's phase paths (run route-10).
+proc eco_buffer { inst } {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+proc eco_chained { inst } {
+  if { ![eco_buffer $inst] } {
+    return 0
+  }
+  set net [[$inst findITerm A] getNet]
+  if { $net == "NULL" || [$net getSigType] != "SIGNAL" || [llength [$net getBTerms]] > 0 } {
+    return 0
+  }
+  set driver "NULL"
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } else {
+      incr sinks
+    }
+  }
+  return [expr { $sinks == 1 && $driver != "NULL" && [eco_buffer $driver] }]
+}
+set chained {}
+foreach path_end [find_timing_paths -path_delay max -slack_max $::eco_margin \
+  -group_path_count 10000 -endpoint_path_count 1] {
+  foreach pin [[$path_end path] pins] {
+    set inst [$::eco_block findInst [file dirname [get_full_name $pin]]]
+    if { $inst != "NULL" && [eco_chained $inst] && [lsearch -exact $chained [$inst getName]] < 0 } {
+      lappend chained [$inst getName]
+    }
+  }
+}
+puts "ECO: [llength $chained] buffers in series on paths under the margin"
+if { [llength $chained] > 0 } {
+  remove_buffers {*}$chained
+}
+report_worst_slack -max -digits 3
+
 # Take out buffers, size up and swap pins on the failing paths
 global_route -start_incremental
 repair_timing -setup -setup_margin $::eco_margin -sequence "unbuffer,sizeup,swap" \
@@ -111,7 +152,7 @@ set changed {}
 foreach inst [$::eco_block getInsts] {
   set name [$inst getName]
   if { ![info exists master($name)] } {
-    error "ECO: repair_timing added cell $name"
+    error "ECO: the repair added cell $name"
   }
   if { $master($name) != [[$inst getMaster] getName] || $pins($name) != [eco_connections $inst] } {
     lappend changed $inst
