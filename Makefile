@@ -155,7 +155,8 @@ ci:
 signoff:
 	scripts/signoff.sh
 
-# The same, with the release bars on both IHP levels' sign-off runs
+# The same, with the release bars on both IHP levels' sign-off runs, which
+# compare the figures with the committed record of make signoff
 release:
 	SIGNOFF_RELEASE=1 scripts/signoff.sh
 

@@ -1,8 +1,10 @@
 #!/usr/bin/env bash
 # Full build and sign-off
-# With SIGNOFF_RELEASE=1 (make release), each IHP level's sign-off run also
-# applies the release bars (signoff run --release), under which an open item
-# fails.
+# make signoff writes each IHP level's figures to runs/signoff.csv (--record).
+# With SIGNOFF_RELEASE=1 (make release), each IHP level's sign-off run applies
+# the release bars instead (--release): an open item fails, and the figures
+# are compared with the committed record, which the sign-off command does not
+# let the same run write.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -12,7 +14,7 @@ jobs=${SIGNOFF_JOBS:-8}
 bars=(--record)
 if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
     label=release
-    bars+=(--release)
+    bars=(--release)
 fi
 
 # Run the sign-off command on one level and keep its verdict
