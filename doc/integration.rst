@@ -3,7 +3,7 @@ SCP integration notes
 
 ``scp_top`` is the hardened SCP block in IHP SG13G2. It holds the four lane partitions, the two coefficient tables and the top's own logic. The top's signal wires run on Metal2 to Metal5 and its supply on TopMetal1 and TopMetal2. You place it in the chip as one hard macro. What it does at its ports is given in *SCP interface*, and its function, floorplan and clocking in *SCP specification*.
 
-The block is not signed off, and the items that remain open are listed at the end. The figures in these notes come from run signoff-03, the clean ``make signoff`` at commit 2e9cfa3: its layouts of both levels (the top's is run route-08), their sign-off runs and its flat timing. Every table is printed by ``scripts/integration_figures``, which reads the build folder and repeats the clock measurements in sta, so the tables can be refreshed after another run.
+The block is not signed off, and the items that remain open are listed at the end. The figures in these notes come from run signoff-04 at commit 7ad3f4e, which is not a clean run: it kept the routed databases of run signoff-03 (the top's is run route-08) and ran the routed repair of route-10, the final databases and views, both levels' sign-off and the flat timing on them. Every table is printed by ``scripts/integration_figures``, which reads the build folder and repeats the clock measurements in sta, so the tables can be refreshed after another run.
 
 Hand-off set
 ------------
@@ -32,7 +32,7 @@ The constraints by mode are also kept as sources in ``constraints/``, and the re
 
 A chip that places the lanes itself uses the lane's own set, which ``make views LEVEL=scp_lane`` writes to ``build/scp_lane/views`` with the same files for ``scp_lane``. That set is optional, except for two files: the top's netlist leaves ``scp_lane`` undefined, so a gate-level simulation, an LVS netlist or a flat timing run of the top also needs ``scp_lane.v`` and the lane's SPEF.
 
-``make check-views LEVEL=scp_top`` holds the set together before you take it. It checks that the LEF, the three Liberty corners and the netlist name the same ports with the same directions and bus ranges, that the LEF's size is the routed die, and that the GDS holds exactly one top cell, ``scp_top``. It passed on the views of both levels in run signoff-03.
+``make check-views LEVEL=scp_top`` holds the set together before you take it. It checks that the LEF, the three Liberty corners and the netlist name the same ports with the same directions and bus ranges, that the LEF's size is the routed die, and that the GDS holds exactly one top cell, ``scp_top``. It passed on the views of both levels in run signoff-04.
 
 Outline and pins
 ----------------
@@ -217,13 +217,13 @@ The top's own signal wires run on Metal2 to Metal5. You can route nothing over t
    * - Metal1
      - 0
    * - Metal2
-     - 119,204
+     - 119,297
    * - Metal3
-     - 489,809
+     - 489,786
    * - Metal4
-     - 77,833
+     - 77,893
    * - Metal5
-     - 381,724
+     - 381,498
    * - TopMetal1
      - 0
    * - TopMetal2
@@ -328,7 +328,7 @@ Your own TopMetal2 lines fall under the rule where they are wider than 5 um. Suc
 Clocks
 ------
 
-``core_clk`` enters at the centre of the south edge (x = 1,478.88 um) and runs up the middle channel to the north strip, where it branches to the four lanes, the strip's registers and the tables. ``ring_clk`` enters in the east part of the north edge (x = 2,295.36 um) and clocks only the ring node. Sign-off and flat timing drive each clock pin with an ``sg13g2_buf_4``, and the insertion delays below are measured from the pin, with the 5% derate on early and late arrivals. The mean is the average over the pins of the midpoint between early and late. The figures were measured in sta on the netlists of the top and the four lanes with their parasitics, one corner a session, on the layouts of run signoff-03.
+``core_clk`` enters at the centre of the south edge (x = 1,478.88 um) and runs up the middle channel to the north strip, where it branches to the four lanes, the strip's registers and the tables. ``ring_clk`` enters in the east part of the north edge (x = 2,295.36 um) and clocks only the ring node. Sign-off and flat timing drive each clock pin with an ``sg13g2_buf_4``, and the insertion delays below are measured from the pin, with the 5% derate on early and late arrivals. The mean is the average over the pins of the midpoint between early and late. The figures were measured in sta on the netlists of the top and the four lanes with their parasitics, one corner a session, on the layouts of run signoff-04.
 
 .. list-table:: Clock insertion delay from the clock pin
    :header-rows: 1
@@ -342,21 +342,21 @@ Clocks
    * - ``core_clk``, every register
      - slow
      - 7522
-     - 1.756
-     - 2.879
-     - 2.452
+     - 1.762
+     - 2.886
+     - 2.459
    * - ``core_clk``, the top's own
      - slow
      - 770
-     - 2.064
-     - 2.879
-     - 2.560
+     - 2.070
+     - 2.886
+     - 2.567
    * - ``core_clk``, the lanes'
      - slow
      - 6752
-     - 1.756
-     - 2.825
-     - 2.439
+     - 1.762
+     - 2.833
+     - 2.447
    * - ``ring_clk``, every register
      - slow
      - 73
@@ -366,21 +366,21 @@ Clocks
    * - ``core_clk``, every register
      - typ
      - 7522
-     - 1.150
-     - 1.854
-     - 1.580
+     - 1.154
+     - 1.857
+     - 1.585
    * - ``core_clk``, the top's own
      - typ
      - 770
-     - 1.299
-     - 1.854
-     - 1.617
+     - 1.303
+     - 1.857
+     - 1.622
    * - ``core_clk``, the lanes'
      - typ
      - 6752
-     - 1.150
-     - 1.839
-     - 1.576
+     - 1.154
+     - 1.844
+     - 1.581
    * - ``ring_clk``, every register
      - typ
      - 73
@@ -390,21 +390,21 @@ Clocks
    * - ``core_clk``, every register
      - fast
      - 7522
-     - 0.810
-     - 1.302
-     - 1.100
+     - 0.812
+     - 1.304
+     - 1.103
    * - ``core_clk``, the top's own
      - fast
      - 770
-     - 0.889
-     - 1.302
-     - 1.105
+     - 0.892
+     - 1.304
+     - 1.108
    * - ``core_clk``, the lanes'
      - fast
      - 6752
-     - 0.810
-     - 1.301
-     - 1.100
+     - 0.812
+     - 1.304
+     - 1.103
    * - ``ring_clk``, every register
      - fast
      - 73
@@ -412,7 +412,7 @@ Clocks
      - 0.365
      - 0.341
 
-Sign-off of run signoff-03 timed both modes at the three corners, with each lane as its timing model:
+Sign-off of run signoff-04 timed both modes at the three corners, with each lane as its timing model:
 
 .. list-table:: Sign-off slack of the top
    :header-rows: 1
@@ -423,28 +423,28 @@ Sign-off of run signoff-03 timed both modes at the three corners, with each lane
      - Hold (ns)
    * - func
      - slow
-     - -0.160
-     - +0.212
+     - +0.118
+     - +0.213
    * - func
      - typ
-     - +1.374
-     - +0.160
+     - +1.375
+     - +0.161
    * - func
      - fast
-     - +1.869
+     - +1.868
      - +0.101
    * - shift
      - slow
-     - +1.030
-     - +0.212
+     - +1.017
+     - +0.213
    * - shift
      - typ
-     - +4.078
-     - +0.160
+     - +4.070
+     - +0.161
    * - shift
      - fast
-     - +5.734
-     - +0.100
+     - +5.729
+     - +0.101
 
 Converter port
 ~~~~~~~~~~~~~~
@@ -466,59 +466,59 @@ The block leaves 65% of the period outside it in each direction: an input delay 
    * - ``adc_sample`` capture
      - slow
      - 48
-     - 2.449
-     - 2.217
-     - 2.606
-     - 0.389
+     - 2.456
+     - 2.224
+     - 2.614
+     - 0.390
      - -0.003
      - -0.111
    * - ``dac_code`` launch
      - slow
      - 56
-     - 2.541
-     - 2.391
-     - 2.690
-     - 0.300
+     - 2.549
+     - 2.398
+     - 2.698
+     - 0.301
      - +0.089
      - -0.019
    * - ``adc_sample`` capture
      - typ
      - 48
-     - 1.585
-     - 1.444
-     - 1.682
-     - 0.238
+     - 1.589
+     - 1.448
+     - 1.687
+     - 0.239
      - +0.005
-     - -0.033
+     - -0.032
    * - ``dac_code`` launch
      - typ
      - 56
-     - 1.658
-     - 1.570
-     - 1.751
-     - 0.181
+     - 1.663
+     - 1.574
+     - 1.756
+     - 0.182
      - +0.078
      - +0.041
    * - ``adc_sample`` capture
      - fast
      - 48
-     - 1.112
-     - 1.013
-     - 1.180
+     - 1.115
+     - 1.015
+     - 1.184
      - 0.168
      - +0.012
-     - +0.007
+     - +0.008
    * - ``dac_code`` launch
      - fast
      - 56
-     - 1.174
-     - 1.111
-     - 1.239
-     - 0.128
+     - 1.177
+     - 1.114
+     - 1.242
+     - 0.129
      - +0.074
      - +0.069
 
-Flat timing of run signoff-03 meets the budgets with +0.533 ns of setup slack on ``adc_sample`` and +1.805 ns on ``dac_code`` at the slow corner, and at least +0.113 ns of hold slack on both at the fast corner.
+Flat timing of run signoff-04 meets the budgets with +0.532 ns of setup slack on ``adc_sample`` and +1.804 ns on ``dac_code`` at the slow corner, and at least +0.113 ns of hold slack on both at the fast corner.
 
 The Liberty views hold no clock uncertainty and no on-chip-variation derate, because ``write_timing_model`` leaves both out, so your chip-level timing must add them. The table compares the slow corner's Liberty with flat timing on the worst bit of each lane. For an input the figure is the setup time at the port against the capture edge at the ``core_clk`` pin, without the uncertainty. For an output it is the clock-to-output delay at the 10 fF load of the constraints. The Liberty's slack puts its arc into the same budget, with the reference arrival and the 0.26 ns uncertainty of the flat path.
 
@@ -536,69 +536,69 @@ The Liberty views hold no clock uncertainty and no on-chip-variation derate, bec
    * - u_lane0
      - ``adc_sample[1]`` fall
      - setup at the port
-     - -0.393
-     - -0.222
-     - +0.533
-     - +0.362
-     - -0.171
+     - -0.400
+     - -0.227
+     - +0.532
+     - +0.359
+     - -0.173
    * - u_lane0
      - ``dac_code[5]`` rise
      - clock to output
-     - 3.269
-     - 2.705
+     - 3.276
+     - 2.710
      - +2.024
-     - +2.588
-     - +0.564
+     - +2.591
+     - +0.567
    * - u_lane1
      - ``adc_sample[13]`` fall
      - setup at the port
-     - -0.492
-     - -0.417
-     - +0.633
-     - +0.557
-     - -0.076
+     - -0.499
+     - -0.422
+     - +0.631
+     - +0.554
+     - -0.077
    * - u_lane1
      - ``dac_code[19]`` rise
      - clock to output
-     - 3.377
-     - 2.898
-     - +1.915
-     - +2.395
-     - +0.480
+     - 3.385
+     - 2.903
+     - +1.916
+     - +2.398
+     - +0.482
    * - u_lane2
      - ``adc_sample[25]`` fall
      - setup at the port
-     - -0.595
-     - -0.517
-     - +0.735
-     - +0.657
-     - -0.078
+     - -0.602
+     - -0.523
+     - +0.734
+     - +0.655
+     - -0.079
    * - u_lane2
      - ``dac_code[33]`` rise
      - clock to output
-     - 3.488
-     - 2.997
-     - +1.805
-     - +2.296
-     - +0.491
+     - 3.497
+     - 3.004
+     - +1.804
+     - +2.297
+     - +0.493
    * - u_lane3
      - ``adc_sample[37]`` fall
      - setup at the port
-     - -0.458
-     - -0.296
+     - -0.466
+     - -0.302
      - +0.598
-     - +0.436
-     - -0.162
+     - +0.434
+     - -0.164
    * - u_lane3
      - ``dac_code[47]`` rise
      - clock to output
-     - 3.341
-     - 2.778
-     - +1.952
-     - +2.515
-     - +0.563
+     - 3.350
+     - 2.784
+     - +1.951
+     - +2.517
+     - +0.566
 
-The Liberty gives ``dac_code`` a clock-to-output 0.48 to 0.56 ns shorter than flat timing, and ``adc_sample`` a setup time 0.08 to 0.17 ns longer. Both differences fit a shorter clock path to the lanes' flops in the Liberty. The views now read the SPEF with its capacitance scaled to the corner, as flat timing does, but they are written with no drive on the clock pin, while flat timing drives it with ``sg13g2_buf_4``, and ``write_timing_model`` leaves out the clock uncertainty and the derates. The share of each cause has not been measured. When you time the converter interface with the Liberty at the slow corner, add 0.56 ns to the ``dac_code`` clock-to-output, or use the flat figures above.
+The Liberty gives ``dac_code`` a clock-to-output 0.48 to 0.57 ns shorter than flat timing, and ``adc_sample`` a setup time 0.08 to 0.17 ns longer. Both differences fit a shorter clock path to the lanes' flops in the Liberty. The views now read the SPEF with its capacitance scaled to the corner, as flat timing does, but they are written with no drive on the clock pin, while flat timing drives it with ``sg13g2_buf_4``, and ``write_timing_model`` leaves out the clock uncertainty and the derates. The share of each cause has not been measured. When you time the converter interface with the Liberty at the slow corner, add 0.57 ns to the ``dac_code`` clock-to-output, or use the flat figures above.
 
 Resets
 ------
@@ -626,7 +626,7 @@ The two resets are independent, and you may release them in either order, since 
 Test
 ----
 
-The block has full scan with 28 chains, split by clock domain. ``scan_in`` and ``scan_out`` bits [6j+5:6j] carry lane j's six chains, bits [26:24] the top's ``core_clk`` chains and bit 27 its ``ring_clk`` chain. The longest chain has 281 flops, so a full load takes 281 shift cycles (11.24 us at 25 MHz). The scan shift simulation of run signoff-03 shifted every chain of the routed top, 7,559 flops in all.
+The block has full scan with 28 chains, split by clock domain. ``scan_in`` and ``scan_out`` bits [6j+5:6j] carry lane j's six chains, bits [26:24] the top's ``core_clk`` chains and bit 27 its ``ring_clk`` chain. The longest chain has 281 flops, so a full load takes 281 shift cycles (11.24 us at 25 MHz). The scan shift simulation of run signoff-04 shifted every chain of the routed top, 7,559 flops in all.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -671,19 +671,19 @@ The block has full scan with 28 chains, split by clock domain. ``scan_in`` and `
      - both 40 ns (25 MHz)
      - 40% of 40 ns in and out
 
-Both budgets are taken against the mean clock arrival, as for the other ports. ``scan_en`` also opens every clock gate, and ``test_mode`` bypasses every reset synchronizer, in the top and in each lane. A reset pin therefore clears the chains directly in test mode, so you must assert the resets only before shifting. In the shift mode sign-off of run signoff-03 gave +1.030 ns of setup slack at the slow corner and +0.100 ns of hold slack at the fast corner.
+Both budgets are taken against the mean clock arrival, as for the other ports. ``scan_en`` also opens every clock gate, and ``test_mode`` bypasses every reset synchronizer, in the top and in each lane. A reset pin therefore clears the chains directly in test mode, so you must assert the resets only before shifting. In the shift mode sign-off of run signoff-04 gave +1.017 ns of setup slack at the slow corner and +0.101 ns of hold slack at the fast corner.
 
 Kit remapping and sky130 reference
 ----------------------------------
 
 *Kit remapping* lists every SRAM macro and clock cell that the RTL reaches through a wrapper, in both kits, with the macro sizes from the kits' LEF. ``make kit`` writes the table again, together with the wrappers in ``rtl/kit/ihp`` and ``rtl/kit/sky130``, from the installed kits.
 
-The sky130 reference netlists are synthesized only, from the same RTL with the sky130 wrappers. ``make sky130 LEVEL=scp_lane`` and ``make sky130 LEVEL=scp_top`` write ``build/scp_lane_sky130/synth.v`` and ``build/scp_top_sky130/synth.v``, and the top's netlist instantiates ``scp_lane`` without defining it. Both passed every run of the block testbench in run signoff-03.
+The sky130 reference netlists are synthesized only, from the same RTL with the sky130 wrappers. ``make sky130 LEVEL=scp_lane`` and ``make sky130 LEVEL=scp_top`` write ``build/scp_lane_sky130/synth.v`` and ``build/scp_top_sky130/synth.v``, and the top's netlist instantiates ``scp_lane`` without defining it. Both passed every run of the block testbench in run signoff-04.
 
 Open items
 ----------
 
-The block is not signed off. The items below stand in the sign-off report of run signoff-03 and in ``signoff/pending``.
+The block is not signed off: both levels give SIGNOFF PASS in run signoff-04, but no clean ``make signoff`` has run at that commit, and release 1.0 has not been made. The items below stand in the sign-off reports of run signoff-04 and in ``signoff/pending``.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -691,18 +691,11 @@ The block is not signed off. The items below stand in the sign-off report of run
    * - Source
      - Item
      - Figure
-   * - scp_top
-     - slack setup/func/slow_1p08V_125C
-     - -0.15953 ns (at least 0), u_turn_tracker/turn_length[4]$_DFFE_PN0P_/Q to u_turn_tracker/u_length_gate/clock_gate/GATE; 5 of 2695 endpoints miss, by 0.2694 ns in all
-   * - scp_top
-     - electrical pending/*
-     - nothing fails under the pending row scp_top:electrical: remove the row
-   * - pending
-     - ``scp_top:slack:setup/func/slow_1p08V_125C``
-     - -0.160 ns at the slow corner in func, 5 endpoints of the turn tracker missing by 0.269 ns in all (worst the enable of u_turn_tracker/u_length_gate, driven by one sg13g2_nand2_1 through 77 fF), run signoff-03 on route-08. These paths lie in the crowded centre of the north strip, where detailed routing needed 39 iterations. Route-04 met them.
    * - pending
      - ``release_run``
-     - make signoff ran once from a clean checkout, at commit 2e9cfa3 (run signoff-03): the lane gives SIGNOFF PASS, the top SIGNOFF FAIL on the setup row above and on the electrical row that this list still held, under which nothing failed.
+     - make signoff has not run from a clean checkout since the eco stage was added (commit 7ad3f4e). Run signoff-04 ran the stages after routing, the sign-off of both levels (SIGNOFF PASS) and every own check on a copy of the build of run signoff-03, whose routed databases it kept.
+
+
 
 These points of the hand-off set also remain open:
 

@@ -206,7 +206,27 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - 0
      - 87 (router, unfinished)
      - 4,318,961
+   * - route-10
+     - 260dd29 to 7ad3f4e, on route-08
+     - ``scp_top``
+     - ``eco`` stage on the routed database: three trials of the setup repair, each routed in detail and extracted again
+     - -0.015, -0.037, +0.118 (the stage's extraction, scaled as sign-off scales it)
+     - 0 in trial 3
+     - +0.101
+     - 0
+     - 0 (router)
+     - 4,318,961
+   * - signoff-04
+     - 7ad3f4e, on the build of signoff-03
+     - ``scp_lane``, ``scp_top``
+     - stages after routing, sign-off of both levels with ``--record``, own checks; not a clean run
+     - lane +0.206, top +0.118
+     - 0
+     - lane +0.051, top +0.101
+     - 0
+     - 0 (KLayout)
+     - 840,503 and 4,318,961
 
-Records: synth-01.rst, place-01.rst, place-02.rst, sky130-01.rst, route-01.rst, route-02.rst, signoff-01.rst, route-03.rst, route-04.rst, route-05.rst, signoff-02.rst, route-06.rst, route-07.rst, route-08.rst, signoff-03.rst, route-09.rst.
+Records: synth-01.rst, place-01.rst, place-02.rst, sky130-01.rst, route-01.rst, route-02.rst, signoff-01.rst, route-03.rst, route-04.rst, route-05.rst, signoff-02.rst, route-06.rst, route-07.rst, route-08.rst, signoff-03.rst, route-09.rst, route-10.rst, signoff-04.rst.
 
 Timing from route-03 on is sign-off's, with the capacitance of the slow and fast RC corners, except where the table says the flow's. Hold is the worst of the slow and fast corners.

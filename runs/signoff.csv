@@ -20,16 +20,16 @@ scp_top,bench_latency_cycles,10
 scp_top,bench_power_from_ns,129478
 scp_top,bench_power_to_ns,155478
 scp_top,bench_samples_per_cycle,4
-scp_top,cell_area_um2,129748
+scp_top,cell_area_um2,129517
 scp_top,core_area_um2,4.31896e+06
 scp_top,die_area_um2,4.38625e+06
 scp_top,excepted_endpoints,2178
 scp_top,exceptions,10
-scp_top,hold_slack_ns,0.100494
+scp_top,hold_slack_ns,0.100707
 scp_top,max_delays_ns,8.51
 scp_top,period_ns,8.51
-scp_top,power_mw,135.63
-scp_top,setup_slack_ns,-0.159528
+scp_top,power_mw,135.633
+scp_top,setup_slack_ns,0.117811
 scp_top,synth_cells,4464
 scp_top,timed_endpoints,6974
-scp_top,wire_length_um,1.06857e+06
+scp_top,wire_length_um,1.06847e+06
