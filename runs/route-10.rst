@@ -83,4 +83,6 @@ The repair estimated +0.151 ns, and the extracted level kept +0.118 ns: the phas
 
 The design counts 192 buffers whose input comes from a buffer that drives nothing else. The stage takes out only those on paths under its margin. Strings of buffers in the global-route repair itself, before detailed routing, are not yet dealt with.
 
+Comparing the wires of the clock nets before and after the stage (run signoff-04, the same result): the router changed five clock nets, among them two that carry a non-default rule, the root net ``clknet_0_core_clk`` and ``clknet_0_u_turn_tracker/nominal_clk``. Their changed parts were routed while the rules were off, at the default spacing.
+
 The flow's top build runs this stage (``make eco``), and run signoff-04 judged its result.
