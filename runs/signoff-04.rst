@@ -70,3 +70,15 @@ The top's verdict and its figures:
 The top's worst setup endpoint is now ``u_register_file/missing_count[13]`` (from ``u_turn_tracker/turn_length[4]``), which the ``eco`` stage's own extraction had put at +0.118 ns as well. Flat timing with the four lanes' netlists gives +0.118 ns of setup at the slow corner in ``func`` and +0.047 ns of hold, with ``adc_sample`` at +0.532 ns, ``dac_code`` at +1.804 ns and both ports' hold at +0.113 ns or more. The scan shift simulation flushed all 28 chains of the top (7,559 flops). The lane's figures equal those of signoff-03, since its ``eco`` stage found nothing under the margin and kept the routed lane.
 
 ``runs/signoff.csv`` holds both levels' figures from this run.
+
+Release bars on the same build
+------------------------------
+
+With those figures recorded, ``signoff run signoff/scp_lane.toml --release`` and ``signoff run signoff/scp_top.toml --release`` ran on the same build, each with a ``--out`` folder of its own, and compared the figures with the record:
+
+.. code-block:: text
+
+   SIGNOFF PASS scp_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS scp_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+These runs show that nothing is open under the release bars in this layout. They do not make release 1.0, which needs ``make signoff`` from a clean checkout of the release commit.
