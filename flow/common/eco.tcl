@@ -8,7 +8,7 @@
 # paths, sizing up cells and swapping pins: no cell is added. Unchanged
 # cells are locked while the changed ones are legalized, so that only the nets
 # of changed cells are routed again. Rerouting those nets in a crowded region
-# cost up to 0.08 ns of the estimate (run route-10), hence the margin. With
+# cost 0.03 to 0.19 ns of the estimate (run route-10), hence the margin. With
 # nothing under the margin it writes the routed database unchanged.
 #
 # It runs in three sessions (ECO_PASS), because extraction rewrites the wires
