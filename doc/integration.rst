@@ -3,7 +3,7 @@ SCP integration notes
 
 ``scp_top`` is the hardened SCP block in IHP SG13G2. It holds the four lane partitions, the two coefficient tables and the top's own logic. The top's signal wires run on Metal2 to Metal5 and its supply on TopMetal1 and TopMetal2. You place it in the chip as one hard macro. What it does at its ports is given in *SCP interface*, and its function, floorplan and clocking in *SCP specification*.
 
-The block is not signed off, and the items that remain open are listed at the end. The figures in these notes come from run signoff-04 at commit 7ad3f4e, which is not a clean run: it kept the routed databases of run signoff-03 (the top's is run route-08) and ran the routed repair of route-10, the final databases and views, both levels' sign-off and the flat timing on them. Every table is printed by ``scripts/integration_figures``, which reads the build folder and repeats the clock measurements in sta, so the tables can be refreshed after another run.
+Release 1.0 of the block is commit 20b29d5. Both of its IHP levels give SIGNOFF PASS in run signoff-05, the clean ``make signoff`` of that commit, and pass the release bars on the same build; the points that stay open are listed at the end. The figures in these notes come from run signoff-05. Every table is printed by ``scripts/integration_figures``, which reads the build folder and repeats the clock measurements in sta, so the tables can be refreshed after another run.
 
 Hand-off set
 ------------
@@ -32,7 +32,7 @@ The constraints by mode are also kept as sources in ``constraints/``, and the re
 
 A chip that places the lanes itself uses the lane's own set, which ``make views LEVEL=scp_lane`` writes to ``build/scp_lane/views`` with the same files for ``scp_lane``. That set is optional, except for two files: the top's netlist leaves ``scp_lane`` undefined, so a gate-level simulation, an LVS netlist or a flat timing run of the top also needs ``scp_lane.v`` and the lane's SPEF.
 
-``make check-views LEVEL=scp_top`` holds the set together before you take it. It checks that the LEF, the three Liberty corners and the netlist name the same ports with the same directions and bus ranges, that the LEF's size is the routed die, and that the GDS holds exactly one top cell, ``scp_top``. It passed on the views of both levels in run signoff-04.
+``make check-views LEVEL=scp_top`` holds the set together before you take it. It checks that the LEF, the three Liberty corners and the netlist name the same ports with the same directions and bus ranges, that the LEF's size is the routed die, and that the GDS holds exactly one top cell, ``scp_top``. It passed on the views of both levels in run signoff-05.
 
 Outline and pins
 ----------------
@@ -328,7 +328,7 @@ Your own TopMetal2 lines fall under the rule where they are wider than 5 um. Suc
 Clocks
 ------
 
-``core_clk`` enters at the centre of the south edge (x = 1,478.88 um) and runs up the middle channel to the north strip, where it branches to the four lanes, the strip's registers and the tables. ``ring_clk`` enters in the east part of the north edge (x = 2,295.36 um) and clocks only the ring node. Sign-off and flat timing drive each clock pin with an ``sg13g2_buf_4``, and the insertion delays below are measured from the pin, with the 5% derate on early and late arrivals. The mean is the average over the pins of the midpoint between early and late. The figures were measured in sta on the netlists of the top and the four lanes with their parasitics, one corner a session, on the layouts of run signoff-04.
+``core_clk`` enters at the centre of the south edge (x = 1,478.88 um) and runs up the middle channel to the north strip, where it branches to the four lanes, the strip's registers and the tables. ``ring_clk`` enters in the east part of the north edge (x = 2,295.36 um) and clocks only the ring node. Sign-off and flat timing drive each clock pin with an ``sg13g2_buf_4``, and the insertion delays below are measured from the pin, with the 5% derate on early and late arrivals. The mean is the average over the pins of the midpoint between early and late. The figures were measured in sta on the netlists of the top and the four lanes with their parasitics, one corner a session, on the layouts of run signoff-05.
 
 .. list-table:: Clock insertion delay from the clock pin
    :header-rows: 1
@@ -412,7 +412,7 @@ Clocks
      - 0.365
      - 0.341
 
-Sign-off of run signoff-04 timed both modes at the three corners, with each lane as its timing model:
+Sign-off of run signoff-05 timed both modes at the three corners, with each lane as its timing model:
 
 .. list-table:: Sign-off slack of the top
    :header-rows: 1
@@ -518,7 +518,7 @@ The block leaves 65% of the period outside it in each direction: an input delay 
      - +0.074
      - +0.069
 
-Flat timing of run signoff-04 meets the budgets with +0.532 ns of setup slack on ``adc_sample`` and +1.804 ns on ``dac_code`` at the slow corner, and at least +0.113 ns of hold slack on both at the fast corner.
+Flat timing of run signoff-05 meets the budgets with +0.532 ns of setup slack on ``adc_sample`` and +1.804 ns on ``dac_code`` at the slow corner, and at least +0.113 ns of hold slack on both at the fast corner.
 
 The Liberty views hold no clock uncertainty and no on-chip-variation derate, because ``write_timing_model`` leaves both out, so your chip-level timing must add them. The table compares the slow corner's Liberty with flat timing on the worst bit of each lane. For an input the figure is the setup time at the port against the capture edge at the ``core_clk`` pin, without the uncertainty. For an output it is the clock-to-output delay at the 10 fF load of the constraints. The Liberty's slack puts its arc into the same budget, with the reference arrival and the 0.26 ns uncertainty of the flat path.
 
@@ -626,7 +626,7 @@ The two resets are independent, and you may release them in either order, since 
 Test
 ----
 
-The block has full scan with 28 chains, split by clock domain. ``scan_in`` and ``scan_out`` bits [6j+5:6j] carry lane j's six chains, bits [26:24] the top's ``core_clk`` chains and bit 27 its ``ring_clk`` chain. The longest chain has 281 flops, so a full load takes 281 shift cycles (11.24 us at 25 MHz). The scan shift simulation of run signoff-04 shifted every chain of the routed top, 7,559 flops in all.
+The block has full scan with 28 chains, split by clock domain. ``scan_in`` and ``scan_out`` bits [6j+5:6j] carry lane j's six chains, bits [26:24] the top's ``core_clk`` chains and bit 27 its ``ring_clk`` chain. The longest chain has 281 flops, so a full load takes 281 shift cycles (11.24 us at 25 MHz). The scan shift simulation of run signoff-05 shifted every chain of the routed top, 7,559 flops in all.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -671,33 +671,25 @@ The block has full scan with 28 chains, split by clock domain. ``scan_in`` and `
      - both 40 ns (25 MHz)
      - 40% of 40 ns in and out
 
-Both budgets are taken against the mean clock arrival, as for the other ports. ``scan_en`` also opens every clock gate, and ``test_mode`` bypasses every reset synchronizer, in the top and in each lane. A reset pin therefore clears the chains directly in test mode, so you must assert the resets only before shifting. In the shift mode sign-off of run signoff-04 gave +1.017 ns of setup slack at the slow corner and +0.101 ns of hold slack at the fast corner.
+Both budgets are taken against the mean clock arrival, as for the other ports. ``scan_en`` also opens every clock gate, and ``test_mode`` bypasses every reset synchronizer, in the top and in each lane. A reset pin therefore clears the chains directly in test mode, so you must assert the resets only before shifting. In the shift mode sign-off of run signoff-05 gave +1.017 ns of setup slack at the slow corner and +0.101 ns of hold slack at the fast corner.
 
 Kit remapping and sky130 reference
 ----------------------------------
 
 *Kit remapping* lists every SRAM macro and clock cell that the RTL reaches through a wrapper, in both kits, with the macro sizes from the kits' LEF. ``make kit`` writes the table again, together with the wrappers in ``rtl/kit/ihp`` and ``rtl/kit/sky130``, from the installed kits.
 
-The sky130 reference netlists are synthesized only, from the same RTL with the sky130 wrappers. ``make sky130 LEVEL=scp_lane`` and ``make sky130 LEVEL=scp_top`` write ``build/scp_lane_sky130/synth.v`` and ``build/scp_top_sky130/synth.v``, and the top's netlist instantiates ``scp_lane`` without defining it. Both passed every run of the block testbench in run signoff-04.
+The sky130 reference netlists are synthesized only, from the same RTL with the sky130 wrappers. ``make sky130 LEVEL=scp_lane`` and ``make sky130 LEVEL=scp_top`` write ``build/scp_lane_sky130/synth.v`` and ``build/scp_top_sky130/synth.v``, and the top's netlist instantiates ``scp_lane`` without defining it. Both passed every run of the block testbench in run signoff-05.
 
 Open items
 ----------
 
-The block is not signed off: both levels give SIGNOFF PASS in run signoff-04, but no clean ``make signoff`` has run at that commit, and release 1.0 has not been made. The items below stand in the sign-off reports of run signoff-04 and in ``signoff/pending``.
-
-.. list-table:: Open items
-   :header-rows: 1
-
-   * - Source
-     - Item
-     - Figure
-   * - pending
-     - ``release_run``
-     - make signoff has not run from a clean checkout since the eco stage was added (commit 7ad3f4e). Run signoff-04 ran the stages after routing, the sign-off of both levels (SIGNOFF PASS) and every own check on a copy of the build of run signoff-03, whose routed databases it kept.
-
-
+Both sign-off reports of run signoff-05 pass, with nothing open, and ``signoff/pending`` lists only the sky130 reference's rows, since that reference is synthesized only.
 
 These points of the hand-off set also remain open:
 
 - The Liberty views declare ``VDD`` and ``VSS`` as plain input pins, not as supply pins, so your tools must be told to treat them as supply.
 - The IR-drop figures hold for straps kept at the supply along their length, and the drop along a strap fed at its ends is the estimate above.
+- A stricter copy of the kit's antenna deck, which credits a diode only where one sits on the net, flags two gates of the flop ``u_register_file/table_address[3]`` in the top's GDS at a cumulative ratio of 201.9 against 200. Sign-off's antenna check passes. If your chip's deck is the stricter one, expect these two markers.
+- Two clock nets that carry a double-spacing rule, ``clknet_0_core_clk`` and ``clknet_0_u_turn_tracker/nominal_clk``, were partly routed again at the default spacing by the routed repair. Timing with their coupling counted twice moved no worst slack by more than 0.5 ps and the clock arrivals by 7.2 ps at most (run signoff-05, section *Coupling of the rerouted clock nets*). Crosstalk was not analysed.
+
+The README's section *Open items* lists the project's other open points: the sky130 reference's layout rows, the surviving mutants, the accepted finding D6, and the limits of the flow's constraints, of the timing views and of the table pin check.
