@@ -79,6 +79,8 @@ On the same build, each with a ``--out`` folder of its own, ``signoff run signof
 
 Commit 20b29d5 is therefore release 1.0.
 
+The commit that records this run, 6950471, changes only the records, the documents and ``signoff/pending``, from which it removes the row ``release_run``. Both ``--release`` runs were made again at 6950471 on the same build, with ``--out`` folders of their own, and passed with the same counts (30 and 31 checks).
+
 Coupling of the rerouted clock nets
 -----------------------------------
 
