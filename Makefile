@@ -74,6 +74,7 @@ help:
 	@echo "make check-floorplan [LEVEL=...]   placed level against its floorplan and scan targets"
 	@echo "make scan|cts|route|eco|final|views LEVEL=...   scan chains to GDS and the routed views"
 	@echo "make check-scan|check-routed LEVEL=scp_lane      stitched chains and the routed level"
+	@echo "make layout-picture LEVEL=...      picture of the final level in build/picture/LEVEL.png"
 	@echo "make sky130 LEVEL=...              sky130 reference netlist"
 	@echo "make xcheck                        four-state reset check of the IHP netlists"
 	@echo "make check-tm2|check-tm2-bad       TopMetal2 wide-line spacing on the top's GDS, and its bad case"
@@ -240,9 +241,17 @@ $(call stamp,route): $(call stamp,cts)
 eco: $(call stamp,eco)
 
 $(call stamp,eco): $(call stamp,route)
-	@echo "== $(LEVEL): setup repair on the routed level"
-	$(foreach pass,extract repair check,$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
-		RUN_LOG_NAME_STEM=5_4_eco_$(pass) ECO_PASS=$(pass) &&) true
+	@echo "== $(LEVEL): timing repair on the routed level"
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_PASS=extract
+	for round in 1 2 3; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_repair_$$round \
+			ECO_PASS=repair ECO_ROUND=$$round && \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_check_$$round \
+			ECO_PASS=check ECO_ROUND=$$round || exit 1; \
+		[ -f $(call results,$(LEVEL))/5_4_eco_open ] || break; \
+	done
+	@if [ -f $(call results,$(LEVEL))/5_4_eco_open ]; then \
+		echo "eco: setup or hold still missed after three rounds"; exit 1; fi
 	@touch $@
 
 # Write the final database, its report and the GDS
@@ -281,6 +290,12 @@ check-scan: $(call stamp,scan)
 
 check-routed: $(call stamp,final)
 	CHECK_LEVEL=$(LEVEL) CHECK_STAGE=routed CHECK_DB=build/$(LEVEL)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# Picture of the final level with its lanes, SRAMs and bus band labelled.
+# It reads the GDS that make final has written and rebuilds nothing.
+.PHONY: layout-picture
+layout-picture:
+	$(PYTHON_EXE) scripts/layout_picture --level $(LEVEL) build/$(LEVEL)/final.gds build/picture/$(LEVEL).png
 
 # Buffers in series in one stage's database, and whether each is needed.
 # The routed stages read the eco stage's extraction of each corner.

@@ -38,6 +38,15 @@ export SETUP_SLACK_MARGIN = 0.1
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# Clock tree
+# The top's branches run up to 2 mm across the strip, and small buffers left
+# them too slow once routed (0.51 ns at a branch's far end, 0.30 ns at
+# register clock pins at the slow corner, run route-14). The top keeps the
+# tree builder's own choice, which is what release 1.0 built.
+export CTS_BUF_LIST = sg13g2_buf_16
+export CTS_ROOT_BUF = sg13g2_buf_16
+export CTS_SINK_BUF = sg13g2_buf_16
+
 # Spare cells
 # The routed top of release 1.0 holds 7,893 standard cells of its own besides
 # fill, antenna diodes included, so 1% is 79 cells, or 6 clusters of 13. The
