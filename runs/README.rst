@@ -259,7 +259,7 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
    * - route-12
      - 94e0b2f, from an empty build of every stage
      - ``scp_lane``, ``scp_top``
-     - release 1.1's flow without its ``eco`` change: lane to GDS and its sign-off (26.42 mW), top into detailed routing
+     - release 1.1's flow without its ``eco`` change: lane to GDS and its sign-off (26.42 mW), top through detailed routing, where the ``eco`` stage crashed
      - lane +0.135, top +0.058 (flow's, at global routing)
      - lane 0
      - lane +0.073, top +0.101 (flow's)

@@ -94,6 +94,6 @@ The top
 
 The top's clock tree stage ended at -0.026 ns of setup with the flow's estimates, against -1.356 ns in 1.0, and global routing at +0.058 ns of setup and +0.101 ns of hold (1.0: -0.060 and +0.105). The removal of buffers in series took out 52 buffers after the setup repair at global routing (40 of them from rebuffering), and the shift pass ended at +2.033 ns. The antenna repair placed 16 diodes, after which no pin was over its slew or capacitance limit.
 
-Detailed routing of the top reached no marker after 19 iterations and about 1 h 25 min, most of it in single-threaded guide-tile iterations, as in release 1.0. The antenna repair after it found 14 nets within its margin, placed 22 diodes and routed again to no marker. It then routed the top three more times although no diode went in, because ``repair_antennas`` returned true after finding no violation. The loop now counts the diodes instead. The run was stopped there, before the ``eco`` stage, so the top's extracted timing, power and sign-off of release 1.1 are not known. Its diodes at the tables' inputs (route-13's change) were not in this run.
+Detailed routing of the top reached no marker after 19 iterations and about 1 h 25 min, most of it in single-threaded guide-tile iterations, as in release 1.0. The antenna repair after it found 14 nets within its margin, placed 22 diodes and routed again to no marker. It then routed the top three more times although no diode went in, because ``repair_antennas`` returned true after finding no violation. The loop now counts the diodes instead. The ``eco`` stage then extracted the routed top and read -0.137 ns of setup and -0.068 ns of hold, and its repair crashed at the first move (signal 11 in ``Resizer::stitchTrees``, called from the repair's buffer removal). The build stopped there. The extracted timing, its causes and the stage's changes are in route-14. Its diodes at the tables' inputs (route-13's change) were not in this run.
 
-Not run: the top's ``eco`` stage, final database, views and sign-off, flat timing, the scan shift simulation and the stricter antenna deck on the top.
+Not run: the top's final database, views and sign-off, flat timing, the scan shift simulation and the stricter antenna deck on the top.

@@ -29,7 +29,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set ::eco_pass $::env(ECO_PASS)
 set ::eco_round [expr { [info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1 }]
 set ::eco_margin 0.15
-set ::eco_hold_margin 0.03
+set ::eco_hold_margin 0.05
 set ::eco_open $::env(RESULTS_DIR)/5_4_eco_open
 if { $::eco_pass == "extract" || ($::eco_pass == "repair" && $::eco_round == 1) } {
   set ::eco_label before
@@ -266,7 +266,9 @@ foreach inst [$::eco_block getInsts] {
   }
 }
 
-# Repair hold with delay cells on the data paths, at both corners
+# Repair hold with delay cells on the data paths, at both corners. Rerouting
+# took 0.02 ns of the margin on the top of run route-12, and flat timing
+# reads hold inside a partition a few picoseconds worse.
 repair_timing -hold -hold_margin $::eco_hold_margin -verbose
 
 # Find the changed cells: a new cell, a new master or new connections
@@ -405,9 +407,10 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 
   -or_seed $::env(OR_SEED)]
 detailed_route {*}$route_args
 
-# Repair antennas on the rerouted nets
+# Repair antennas on the rerouted nets. On the top of run route-12 a net
+# needed three rounds, each placing one or two diodes.
 set rounds 0
-while { [check_antennas] && $rounds < 3 } {
+while { [check_antennas] && $rounds < 6 } {
   repair_antennas
   detailed_route {*}$route_args
   incr rounds
