@@ -407,8 +407,8 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 
   -or_seed $::env(OR_SEED)]
 detailed_route {*}$route_args
 
-# Repair antennas on the rerouted nets. On the top of run route-12 a net
-# needed three rounds, each placing one or two diodes.
+# Repair antennas on the rerouted nets. On the top of run route-12 one net
+# needed two rounds, and a third check found it clean.
 set rounds 0
 while { [check_antennas] && $rounds < 6 } {
   repair_antennas

@@ -40,9 +40,9 @@ export GPL_ROUTABILITY_DRIVEN = 0
 
 # Clock tree
 # The top's branches run up to 2 mm across the strip, and small buffers left
-# them too slow once routed (0.51 ns at a branch's far end, 0.30 ns at
-# register clock pins at the slow corner, run route-14). The top keeps the
-# tree builder's own choice, which is what release 1.0 built.
+# them too slow once routed: at the slow corner 0.51 ns at a branch's far
+# end, 0.30 ns at clock gates and 0.25 ns at registers (run route-14). The
+# top keeps the tree builder's own choice, which is what release 1.0 built.
 export CTS_BUF_LIST = sg13g2_buf_16
 export CTS_ROOT_BUF = sg13g2_buf_16
 export CTS_SINK_BUF = sg13g2_buf_16
