@@ -140,7 +140,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - F1
      - The ``eco`` stage takes the clock nets' non-default rules off while it routes. In release 1.0 it routed parts of five clock nets again, among them ``clknet_0_core_clk`` and ``clknet_0_u_turn_tracker/nominal_clk``, whose new parts run at the default spacing, with 10.5 fF and 9.0 fF of coupling where they had 0.0 and 0.2 fF.
      - minor
-     - Open. ``make check-clock-wires`` compares every clock net's wires, vias and rule before and after the stage, and fails on release 1.0's top. A change that holds the clock nets as fixed special wiring while the stage routes is being tried and is not in the flow.
+     - The stage holds every clock net's wires as fixed special wiring while it routes, with their rules on, and keeps every cell on a clock net at its master and place. On route-12's routed top it routed 98 nets again to no marker, and all 336 clock nets kept their wires (route-14). ``make check-clock-wires`` compares every clock net's wires, vias and rule before and after the stage, and fails on release 1.0's top.
      - ``make check-clock-wires`` on both levels in ``make signoff``, and its bad case
    * - F2
      - The routed top of release 1.0 holds 192 buffers whose input comes from a buffer that drives nothing else (119 signal and 73 clock buffers at global routing). Setup repair makes most of them: while it lets the slack fall for up to 50 passes, it buffers the same side branch once more in each pass, and a later pass that gains keeps them all.

@@ -276,7 +276,17 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - 0
      - 0 (KLayout), none of the stricter antenna deck
      - 840,503
+   * - route-14
+     - 94e0b2f's routed top, with the ``eco`` stage of 5747833 and trials
+     - ``scp_top``
+     - ``eco`` stage on route-12's routed top: extracted misses, clock wires held while routing
+     - before -0.137, after +0.114 (flow's extraction)
+     - before -0.2, after 0
+     - before -0.068, after +0.008
+     - 0
+     - no router marker
+     - 4,318,961
 
-Records: synth-01.rst, place-01.rst, place-02.rst, sky130-01.rst, route-01.rst, route-02.rst, signoff-01.rst, route-03.rst, route-04.rst, route-05.rst, signoff-02.rst, route-06.rst, route-07.rst, route-08.rst, signoff-03.rst, route-09.rst, route-10.rst, signoff-04.rst, signoff-05.rst, power-01.rst, route-11.rst, route-12.rst, route-13.rst.
+Records: synth-01.rst, place-01.rst, place-02.rst, sky130-01.rst, route-01.rst, route-02.rst, signoff-01.rst, route-03.rst, route-04.rst, route-05.rst, signoff-02.rst, route-06.rst, route-07.rst, route-08.rst, signoff-03.rst, route-09.rst, route-10.rst, signoff-04.rst, signoff-05.rst, power-01.rst, route-11.rst, route-12.rst, route-13.rst, route-14.rst.
 
 Timing from route-03 on is sign-off's, with the capacitance of the slow and fast RC corners, except where the table says the flow's. Hold is the worst of the slow and fast corners.
