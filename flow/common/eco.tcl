@@ -91,9 +91,10 @@ if { $::eco_pass != "repair" } {
 
 eco_read
 eco_report
-if { [worst_slack -max] >= $::eco_margin && [worst_slack -min] >= $::eco_hold_margin } {
-  puts "ECO: no setup slack under $::eco_margin ns and no hold slack under $::eco_hold_margin ns,\
-    the routed level is kept as it is"
+set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
+if { [worst_slack -max] >= $::eco_margin && [worst_slack -min] >= $::eco_hold_margin && $electrical == 0 } {
+  puts "ECO: no setup slack under $::eco_margin ns, no hold slack under $::eco_hold_margin ns\
+    and no pin over its slew or capacitance limit, the routed level is kept as it is"
   write_db $::env(RESULTS_DIR)/5_route.odb
   exit
 }
@@ -270,6 +271,58 @@ foreach inst [$::eco_block getInsts] {
 # took 0.02 ns of the margin on the top of run route-12, and flat timing
 # reads hold inside a partition a few picoseconds worse.
 repair_timing -hold -hold_margin $::eco_hold_margin -verbose
+
+# Size up the drivers of pins over their slew or capacitance limit, one
+# drive strength a round. The first table's enables came out 0.01 ns over
+# their slew limit once routed (run signoff-06).
+proc eco_electrical_drivers { } {
+  with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
+  set drivers {}
+  foreach line [split $report "\n"] {
+    if { ![string match "*(VIOLATED)*" $line] || ![regexp {^\s*(\S+)} $line -> name] } {
+      continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if { $pin == "" } {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [$::eco_block findInst [get_full_name [get_cells -of_objects $driver]]]
+      if { $inst != "NULL" && [lsearch -exact $drivers $inst] < 0 } {
+        lappend drivers $inst
+      }
+    }
+  }
+  return $drivers
+}
+for { set round 1 } { $round <= 3 } { incr round } {
+  set resized 0
+  foreach inst [eco_electrical_drivers] {
+    set name [$inst getName]
+    set current [[$inst getMaster] getName]
+    if { [eco_clocked $inst] || ![regexp {^(.*_)([0-9]+)$} $current -> family size] } {
+      puts "ECO: $name ($current) drives a pin over its limit and is not sized"
+      continue
+    }
+    set larger {}
+    foreach cell [get_lib_cells -quiet */${family}*] {
+      if { [regexp "^[string map {. \\.} $family](\[0-9\]+)\$" [get_name $cell] -> strength] && $strength > $size } {
+        lappend larger [list $strength [get_name $cell]]
+      }
+    }
+    if { [llength $larger] == 0 } {
+      puts "ECO: $name ($current) drives a pin over its limit and has no larger size"
+      continue
+    }
+    set stronger [lindex [lsort -integer -index 0 $larger] 0 1]
+    replace_cell $name $stronger
+    puts "ECO: $name $current -> $stronger for a pin over its slew or capacitance limit"
+    incr resized
+  }
+  if { $resized == 0 } {
+    break
+  }
+}
 
 # Find the changed cells: a new cell, a new master or new connections
 set changed {}
