@@ -286,7 +286,27 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - 0
      - no router marker
      - 4,318,961
+   * - signoff-06
+     - a82f5ad, clean ``make signoff`` from an empty build
+     - ``scp_lane``, ``scp_top``
+     - every level to sign-off: lane SIGNOFF PASS (26.42 mW), top SIGNOFF FAIL on slew at two table pins (118.09 mW); 29 of 30 steps passed
+     - lane +0.186, top +0.202
+     - 0
+     - lane +0.074, top +0.088
+     - 0
+     - 0 (KLayout), lane none and top two nets of the stricter antenna deck
+     - 840,503 and 4,318,961
+   * - route-15
+     - 63379ae's ``eco`` stage on signoff-06's routed top
+     - ``scp_top``
+     - ``eco`` stage, final database, views and sign-off: 30 checks passed, ``record`` failed against release 1.0's record
+     - +0.202
+     - 0
+     - +0.088
+     - 0
+     - 0 (KLayout)
+     - 4,318,961
 
-Records: synth-01.rst, place-01.rst, place-02.rst, sky130-01.rst, route-01.rst, route-02.rst, signoff-01.rst, route-03.rst, route-04.rst, route-05.rst, signoff-02.rst, route-06.rst, route-07.rst, route-08.rst, signoff-03.rst, route-09.rst, route-10.rst, signoff-04.rst, signoff-05.rst, power-01.rst, route-11.rst, route-12.rst, route-13.rst, route-14.rst.
+Records: synth-01.rst, place-01.rst, place-02.rst, sky130-01.rst, route-01.rst, route-02.rst, signoff-01.rst, route-03.rst, route-04.rst, route-05.rst, signoff-02.rst, route-06.rst, route-07.rst, route-08.rst, signoff-03.rst, route-09.rst, route-10.rst, signoff-04.rst, signoff-05.rst, power-01.rst, route-11.rst, route-12.rst, route-13.rst, route-14.rst, signoff-06.rst, route-15.rst.
 
 Timing from route-03 on is sign-off's, with the capacitance of the slow and fast RC corners, except where the table says the flow's. Hold is the worst of the slow and fast corners.
