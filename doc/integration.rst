@@ -3,7 +3,7 @@ SCP integration notes
 
 ``scp_top`` is the hardened SCP block in IHP SG13G2. It holds the four lane partitions, the two coefficient tables and the top's own logic. The top's signal wires run on Metal2 to Metal5 and its supply on TopMetal1 and TopMetal2. You place it in the chip as one hard macro. What it does at its ports is given in *SCP interface*, and its function, floorplan and clocking in *SCP specification*.
 
-Release 1.0 of the block is commit 20b29d5, whose two IHP levels gave SIGNOFF PASS in run signoff-05, the clean ``make signoff`` of that commit, and passed the release bars on the same build. Release 1.1 is not signed off yet. Run signoff-06, the clean ``make signoff`` of commit a82f5ad, gave SIGNOFF PASS on the lane and SIGNOFF FAIL on the top, whose only failing check is the slew at two pins of a coefficient table, 0.0095 ns over its limit at the slow corner. The flow's ``eco`` stage now sizes the driver of such a pin, and release 1.1 waits for a clean run of that flow. The figures in these notes come from run signoff-06, and the failure and the points that stay open are given at the end. Every table but the spare cells' is printed by ``scripts/integration_figures``, which reads the build folder and repeats the clock measurements in sta, so the tables can be refreshed after another run.
+Release 1.0 of the block is commit 20b29d5, whose two IHP levels gave SIGNOFF PASS in run signoff-05, the clean ``make signoff`` of that commit, and passed the release bars on the same build. Release 1.1 is commit 1b5bb28, whose two IHP levels gave SIGNOFF PASS in run signoff-07, the clean ``make signoff`` of that commit, and passed the release bars on the same build. The figures in these notes come from run signoff-07, and the points that stay open are given at the end. Every table but the spare cells' is printed by ``scripts/integration_figures``, which reads the build folder and repeats the clock measurements in sta, so the tables can be refreshed after another run.
 
 Hand-off set
 ------------
@@ -32,7 +32,7 @@ The constraints by mode are also kept as sources in ``constraints/``, and the re
 
 A chip that places the lanes itself uses the lane's own set, which ``make views LEVEL=scp_lane`` writes to ``build/scp_lane/views`` with the same files for ``scp_lane``. That set is optional, except for two files: the top's netlist leaves ``scp_lane`` undefined, so a gate-level simulation, an LVS netlist or a flat timing run of the top also needs ``scp_lane.v`` and the lane's SPEF.
 
-``make check-views LEVEL=scp_top`` holds the set together before you take it. It checks that the LEF, the three Liberty corners and the netlist name the same ports with the same directions and bus ranges, that the LEF's size is the routed die, and that the GDS holds exactly one top cell, ``scp_top``. It passed on the views of both levels in run signoff-06.
+``make check-views LEVEL=scp_top`` holds the set together before you take it. It checks that the LEF, the three Liberty corners and the netlist name the same ports with the same directions and bus ranges, that the LEF's size is the routed die, and that the GDS holds exactly one top cell, ``scp_top``. It passed on the views of both levels in run signoff-07.
 
 Outline and pins
 ----------------
@@ -217,13 +217,13 @@ The top's own signal wires run on Metal2 to Metal5. You can route nothing over t
    * - Metal1
      - 0
    * - Metal2
-     - 112,487
+     - 112,481
    * - Metal3
-     - 475,811
+     - 475,828
    * - Metal4
-     - 71,598
+     - 71,591
    * - Metal5
-     - 384,419
+     - 384,411
    * - TopMetal1
      - 0
    * - TopMetal2
@@ -264,7 +264,7 @@ The block has one supply, ``VDD`` and ``VSS``. Both are pins on horizontal TopMe
 
 No layer lies above TopMetal2, so your grid can reach the straps only at their ends. Join every strap at both ends, on the west and the east edge, with a TopMetal2 extension of the strap's own width across the edge to your grid outside the outline.
 
-The specification's static IR-drop limit is 3% per rail for the two levels together, shared as 1.5% for the lane and 1.5% for the top, because their drops add. Sign-off measured the drop below at the workload's power in run signoff-06 (118 mW at the typical corner), with each net fed over the whole length of every TopMetal2 strap. It therefore holds where your grid keeps the straps at the supply along their length.
+The specification's static IR-drop limit is 3% per rail for the two levels together, shared as 1.5% for the lane and 1.5% for the top, because their drops add. Sign-off measured the drop below at the workload's power in run signoff-07 (118 mW at the typical corner), with each net fed over the whole length of every TopMetal2 strap. It therefore holds where your grid keeps the straps at the supply along their length.
 
 .. list-table:: Static IR drop
    :header-rows: 1
@@ -328,7 +328,7 @@ Your own TopMetal2 lines fall under the rule where they are wider than 5 um. Suc
 Clocks
 ------
 
-``core_clk`` enters at the centre of the south edge (x = 1,478.88 um) and runs up the middle channel to the north strip, where it branches to the four lanes, the strip's registers and the tables. ``ring_clk`` enters in the east part of the north edge (x = 2,295.36 um) and clocks only the ring node. Sign-off and flat timing drive each clock pin with an ``sg13g2_buf_4``, and the insertion delays below are measured from the pin, with the 5% derate on early and late arrivals. The mean is the average over the pins of the midpoint between early and late. The figures were measured in sta on the netlists of the top and the four lanes with their parasitics, one corner a session, on the layouts of run signoff-06.
+``core_clk`` enters at the centre of the south edge (x = 1,478.88 um) and runs up the middle channel to the north strip, where it branches to the four lanes, the strip's registers and the tables. ``ring_clk`` enters in the east part of the north edge (x = 2,295.36 um) and clocks only the ring node. Sign-off and flat timing drive each clock pin with an ``sg13g2_buf_4``, and the insertion delays below are measured from the pin, with the 5% derate on early and late arrivals. The mean is the average over the pins of the midpoint between early and late. The figures were measured in sta on the netlists of the top and the four lanes with their parasitics, one corner a session, on the layouts of run signoff-07.
 
 .. list-table:: Clock insertion delay from the clock pin
    :header-rows: 1
@@ -412,7 +412,7 @@ Clocks
      - 0.372
      - 0.339
 
-Sign-off of run signoff-06 timed both modes at the three corners, with each lane as its timing model:
+Sign-off of run signoff-07 timed both modes at the three corners, with each lane as its timing model:
 
 .. list-table:: Sign-off slack of the top
    :header-rows: 1
@@ -518,7 +518,7 @@ The block leaves 65% of the period outside it in each direction: an input delay 
      - +0.043
      - +0.037
 
-Flat timing of run signoff-06 meets the budgets with +0.630 ns of setup slack on ``adc_sample`` and +1.921 ns on ``dac_code`` at the slow corner, and at least +0.134 ns of hold slack on both at the fast corner.
+Flat timing of run signoff-07 meets the budgets with +0.630 ns of setup slack on ``adc_sample`` and +1.921 ns on ``dac_code`` at the slow corner, and at least +0.134 ns of hold slack on both at the fast corner.
 
 The Liberty views hold no clock uncertainty and no on-chip-variation derate, because ``write_timing_model`` leaves both out, so your chip-level timing must add them. The table compares the slow corner's Liberty with flat timing on the worst bit of each lane. For an input the figure is the setup time at the port against the capture edge at the ``core_clk`` pin, without the uncertainty. For an output it is the clock-to-output delay at the 10 fF load of the constraints. The Liberty's slack puts its arc into the same budget, with the reference arrival and the 0.26 ns uncertainty of the flat path.
 
@@ -626,7 +626,7 @@ The two resets are independent, and you may release them in either order, since 
 Test
 ----
 
-The block has full scan with 28 chains, split by clock domain. ``scan_in`` and ``scan_out`` bits [6j+5:6j] carry lane j's six chains, bits [26:24] the top's ``core_clk`` chains and bit 27 its ``ring_clk`` chain. The longest chain has 281 flops, so a full load takes 281 shift cycles (11.24 us at 25 MHz). The scan shift simulation of run signoff-06 shifted every chain of the routed top, 28 chains and 7,559 flops in all, and passed.
+The block has full scan with 28 chains, split by clock domain. ``scan_in`` and ``scan_out`` bits [6j+5:6j] carry lane j's six chains, bits [26:24] the top's ``core_clk`` chains and bit 27 its ``ring_clk`` chain. The longest chain has 281 flops, so a full load takes 281 shift cycles (11.24 us at 25 MHz). The scan shift simulation of run signoff-07 shifted every chain of the routed top, 28 chains and 7,559 flops in all, and passed.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -671,16 +671,16 @@ The block has full scan with 28 chains, split by clock domain. ``scan_in`` and `
      - both 40 ns (25 MHz)
      - 40% of 40 ns in and out
 
-Both budgets are taken against the mean clock arrival, as for the other ports. ``scan_en`` also opens every clock gate, and ``test_mode`` bypasses every reset synchronizer, in the top and in each lane. A reset pin therefore clears the chains directly in test mode, so you must assert the resets only before shifting. In the shift mode sign-off of run signoff-06 gave +2.105 ns of setup slack at the slow corner and +0.088 ns of hold slack at the fast corner.
+Both budgets are taken against the mean clock arrival, as for the other ports. ``scan_en`` also opens every clock gate, and ``test_mode`` bypasses every reset synchronizer, in the top and in each lane. A reset pin therefore clears the chains directly in test mode, so you must assert the resets only before shifting. In the shift mode sign-off of run signoff-07 gave +2.105 ns of setup slack at the slow corner and +0.088 ns of hold slack at the fast corner.
 
 Spare cells
 -----------
 
 Both levels hold spare cells for a fix in the metal layers alone. Each cluster holds 13 cells: two ``sg13g2_dfrbpq_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_inv_1``, one ``sg13g2_mux2_1``, one ``sg13g2_buf_2``, two ``sg13g2_tielo`` and one ``sg13g2_tiehi``. Every input is tied to its level of least leakage, NOR and inverter inputs high and all others low, and no output is on a net. A spare flop has its clock, data and reset tied low, so it sits in reset with Q at 0 and loads no clock net. It is not on a scan chain. The cells and their tie nets are marked dont_touch, and their instance names begin with the cluster's name.
 
-The lane holds 15 clusters (195 cells, about 1% of its cells) and the top's strip 7 (91 cells), spread over the units by their cell counts. In run signoff-06 the lane's 195 cells leak 30.2 nW and the top's 91 cells 14.1 nW at the typical corner, and they draw no other power. ``make spare-cells LEVEL=...`` prints the clusters of a level's final database with each cell. The positions below are the mean of each cluster's cell centres, from the die's lower-left corner, on the final databases of both levels in run signoff-06. Another build can place the spares a few microns away, so take the positions from ``make spare-cells`` on the build you receive.
+The lane holds 15 clusters (195 cells, about 1% of its cells) and the top's strip 7 (91 cells), spread over the units by their cell counts. In run signoff-07 the lane's 195 cells leak 30.2 nW and the top's 91 cells 14.1 nW at the typical corner, and they draw no other power. ``make spare-cells LEVEL=...`` prints the clusters of a level's final database with each cell. The positions below are the mean of each cluster's cell centres, from the die's lower-left corner, on the final databases of both levels in run signoff-07, where they stand where they stood in signoff-06. Another build can place the spares a few microns away, so take the positions from ``make spare-cells`` on the build you receive.
 
-.. list-table:: Lane spare clusters (signoff-06, final database)
+.. list-table:: Lane spare clusters (signoff-07, final database)
    :header-rows: 1
 
    * - Cluster
@@ -748,7 +748,7 @@ The lane holds 15 clusters (195 cells, about 1% of its cells) and the top's stri
      - 140.2
      - 539.2
 
-.. list-table:: Top spare clusters (signoff-06, final database)
+.. list-table:: Top spare clusters (signoff-07, final database)
    :header-rows: 1
 
    * - Cluster
@@ -789,21 +789,21 @@ Kit remapping and sky130 reference
 
 *Kit remapping* lists every SRAM macro and clock cell that the RTL reaches through a wrapper, in both kits, with the macro sizes from the kits' LEF. ``make kit`` writes the table again, together with the wrappers in ``rtl/kit/ihp`` and ``rtl/kit/sky130``, from the installed kits.
 
-The sky130 reference netlists are synthesized only, from the same RTL with the sky130 wrappers. ``make sky130 LEVEL=scp_lane`` and ``make sky130 LEVEL=scp_top`` write ``build/scp_lane_sky130/synth.v`` and ``build/scp_top_sky130/synth.v``, and the top's netlist instantiates ``scp_lane`` without defining it. Both passed every run of the block testbench in run signoff-06.
+The sky130 reference netlists are synthesized only, from the same RTL with the sky130 wrappers. ``make sky130 LEVEL=scp_lane`` and ``make sky130 LEVEL=scp_top`` write ``build/scp_lane_sky130/synth.v`` and ``build/scp_top_sky130/synth.v``, and the top's netlist instantiates ``scp_lane`` without defining it. Both passed every run of the block testbench in run signoff-07.
 
 Open items
 ----------
 
-In run signoff-06 the lane's sign-off report passes with nothing open. The top's report fails on its electrical check alone. The slew at the pins ``A_REN`` and ``A_MEN`` of the table ``u_coef_table0`` is 0.6047 ns at the slow corner in both modes, against its limit of 0.5952 ns. At the typical and fast corners the same pins stay within their limits, and every other check of the top passes, timing included. The other 29 steps of that ``make signoff`` passed, among them flat timing, the scan shift simulation and the checks of the views, the spare cells and the clock wires.
+In run signoff-07 both levels' sign-off reports pass with nothing open, and so do the runs with the release bars on the same build. Every other step of that ``make signoff`` passed, among them flat timing, the scan shift simulation and the checks of the views, the spare cells and the clock wires.
 
-``signoff/pending`` lists the sky130 reference's rows, since that reference is synthesized only, and the row ``release_run``, which says that release 1.1 has no passing clean run yet.
+``signoff/pending`` lists only the sky130 reference's rows, since that reference is synthesized only.
 
 These points of the hand-off set also remain open:
 
 - The Liberty views declare ``VDD`` and ``VSS`` as plain input pins, not as supply pins, so your tools must be told to treat them as supply.
 - The IR-drop figures hold for straps kept at the supply along their length, and the drop along a strap fed at its ends is the estimate above.
-- A stricter copy of the kit's antenna deck, which credits a diode only where one sits on the net, flags two nets in the top's GDS of run signoff-06. On ``table_staging[27]`` it marks the two gates of the delay cell ``hold1705`` at a cumulative ratio of 201.2 against 200. On ``difference_word[63]`` it marks two gates inside ``u_lane2``, behind the lane's pin ``difference_in[63]``, at 247.9 (228.2 from Metal4 alone). That net carries two diodes of the top, but the stricter deck does not count them at the Metal4 stage. The lane's GDS alone has no marker under that deck, and sign-off's antenna check passes on both levels. If your chip's deck is the stricter one, expect markers at these four gates.
+- A stricter copy of the kit's antenna deck, which credits a diode only where one sits on the net, flags two nets in the top's GDS of runs signoff-06 and signoff-07 alike. On ``table_staging[27]`` it marks the two gates of the delay cell ``hold1705`` at a cumulative ratio of 201.2 against 200. On ``difference_word[63]`` it marks two gates inside ``u_lane2``, behind the lane's pin ``difference_in[63]``, at 247.9 (228.2 from Metal4 alone). That net carries two diodes of the top, but the stricter deck does not count them at the Metal4 stage. The lane's GDS alone has no marker under that deck, and sign-off's antenna check passes on both levels. If your chip's deck is the stricter one, expect markers at these four gates.
 
-In release 1.0 the routed repair rerouted parts of two clock nets at the default spacing, although they carry a double-spacing rule. This does not apply to release 1.1, whose eco stage holds every clock wire while it routes. ``make check-clock-wires``, which compares each clock net's wires before and after the eco stage, passed on both levels in run signoff-06, for 446 clock nets of the lane and 331 of the top.
+In release 1.0 the routed repair rerouted parts of two clock nets at the default spacing, although they carry a double-spacing rule. This does not apply to release 1.1, whose eco stage holds every clock wire while it routes. ``make check-clock-wires``, which compares each clock net's wires before and after the eco stage, passed on both levels in runs signoff-06 and signoff-07, for 446 clock nets of the lane and 331 of the top.
 
 The README's section *Open items* lists the project's other open points: the sky130 reference's layout rows, the surviving mutants, the accepted finding D6, and the limits of the flow's constraints, of the timing views and of the table pin check.

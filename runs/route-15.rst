@@ -27,6 +27,6 @@ Sign-off of the result, with ``--out`` of its own and without ``--record``, pass
    SIGNOFF FAIL scp_top (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
    figures: ... power_mw=118.09 period_ns=8.51 setup_slack_ns=0.20187 hold_slack_ns=0.088397 ...
 
-The 36 more excepted endpoints than in release 1.0 were not traced to their cause in this run.
+The 36 more excepted endpoints than in release 1.0 were not traced to their cause in this run. They were traced afterwards, on this run's build, to 18 antenna diodes on one net of the reset tree (signoff-07, section "Excepted endpoints").
 
 Not run: the own checks of ``make signoff`` on this build, the lane (unchanged from signoff-06), and the stricter antenna deck.
