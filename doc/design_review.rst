@@ -85,7 +85,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - S3
      - T drifting across a multiple of four steps Q while running, so one word enters the window twice or is skipped.
      - serious
-     - Q is loaded from the nominal length only while RUN is 0. k carries T - 4Q within its range, and T stays within 8 samples of nominal.
+     - Q is loaded from the nominal length, together with T and its limits, only once RUN has been 0 for 32 cycles, when no slot word formed with RUN at 1 is left in the lanes. k carries T - 4Q within its range, and T stays within 8 samples of nominal.
      - bench run ``workload`` (T moves while Q is fixed)
    * - S4
      - A core reset ends at an arbitrary point of the turn. Every marker is then 800 samples from its prediction and is rejected forever, so bunch 0's coefficients are applied 100 slots away.
@@ -115,7 +115,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - D3
      - A core reset after the core performed an access but before the ring saw its acknowledge clears the effect, while the ring side still waits.
      - minor
-     - The core performs the access once more after reset, on the reset state. The ring sees one completion.
+     - The core performs the access once more after reset, on the reset state. A table command is dropped instead, because its TABLE_ADDR and staging word were cleared. The ring sees one completion.
      - bench run ``core_reset``
    * - D4
      - After reset the delay store's rows hold random contents, and a delay setting s reads rows that were never written for the first s + 10 cycles.

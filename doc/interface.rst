@@ -254,7 +254,7 @@ Registers are 16 bits. Bits not listed read 0 and ignore writes. Addresses 0x10 
      - TURN_NOMINAL
      - rw
      - 2048
-     - [11:0] nominal turn length TN in samples. Writes below 512 store 512, above 2,048 store 2,048. Used only while RUN is 0.
+     - [11:0] nominal turn length TN in samples. Writes below 512 store 512, above 2,048 store 2,048. The tracker loads TN once RUN has been 0 for 32 cycles.
    * - 0x02
      - DELAY
      - rw
@@ -264,7 +264,7 @@ Registers are 16 bits. Bits not listed read 0 and ignore writes. Addresses 0x10 
      - STATUS
      - ro
      - 0
-     - [1:0] tracker mode (0 ACQUIRE, 1 CONFIRM, 2 LOCKED). [2] active table. [3] swap pending. [4] CLIP, sticky. [5] DROPPED, sticky, set by a standby write that was dropped because of a swap (see *Table loading and swaps*).
+     - [1:0] tracker mode (0 ACQUIRE, 1 CONFIRM, 2 LOCKED). [2] active table. [3] swap pending. [4] CLIP, sticky. [5] DROPPED, sticky, set by a standby write that was dropped because of a swap (see *Table loading and swaps*) or a core reset (see *SCP specification*, section *Resets*).
    * - 0x04
      - REJECT_COUNT
      - ro
@@ -299,7 +299,7 @@ Registers are 16 bits. Bits not listed read 0 and ignore writes. Addresses 0x10 
      - TABLE_CMD
      - wo
      - 0
-     - Write 1 to copy the staging word into the standby table at TABLE_ADDR, 2 to copy the standby table's word at TABLE_ADDR into the staging word. Either then increments TABLE_ADDR (modulo 256). A write of 1 while a swap is pending is dropped (see *Table loading and swaps*). Other values do nothing. Reads 0.
+     - Write 1 to copy the staging word into the standby table at TABLE_ADDR, 2 to copy the standby table's word at TABLE_ADDR into the staging word. Either then increments TABLE_ADDR (modulo 256). A write of 1 while a swap is pending is dropped (see *Table loading and swaps*), and a table command in flight at a core reset is not performed. Other values do nothing. Reads 0.
    * - 0x0E
      - SCRATCH
      - rw
@@ -347,6 +347,6 @@ Where requests meet
    * - CLEAR in the cycle a counter increments, or CLIP or DROPPED is set
      - The clear wins.
    * - A ring write to TURN_NOMINAL while RUN is 1
-     - Stored, and used from the next cycle in which RUN is 0.
+     - Stored, and loaded into the tracker once RUN has been 0 for 32 cycles. Codes whose slot words were formed with RUN at 1 keep the T and Q that the block ran with.
    * - A reset in each phase of a ring access
      - As in *SCP specification*, section *Resets*.

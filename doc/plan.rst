@@ -149,7 +149,11 @@ A missing marker leaves the accumulator running. A marker whose effect falls in 
 RUN and the nominal length
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In every cycle in which CONTROL.RUN is 0, the tracker loads T, T_turn and T_last from 1024 * TN and Q = TN >>> 2 from TURN_NOMINAL, sets ACQUIRE with the confirmation and consecutive-rejection counts cleared, and ignores markers. Q is therefore constant while the block runs, and a change of Q can never break the history window's word sequence. The accumulator keeps running. When RUN is set, the first marker acquires the phase and three accepted markers later the output is enabled. The DAC codes are zero in ACQUIRE and CONFIRM.
+In every cycle in which CONTROL.RUN is 0, the tracker sets ACQUIRE with the confirmation and consecutive-rejection counts cleared, and ignores markers. In every cycle in which RUN is 0 and was 0 in the 31 cycles before, it also loads T, T_turn and T_last from 1024 * TN, Q = TN >>> 2 and the clamp limits from TURN_NOMINAL. A core reset leaves the tracker as if RUN had been 0 for 32 cycles. The accumulator keeps running.
+
+In the first 31 cycles with RUN at 0, T, Q and the limits keep the values that the block ran with, and T_turn and T_last still latch at lead turn starts. Slot words formed with RUN at 1 serve data cycles up to X + L, where X is the first cycle with RUN at 0, and their history reads and slot buffer entries are used by cycle X + L + 2, so each of their codes is computed with that T and Q. If RUN is set again within those 31 cycles, the tracker goes on with the same T, Q and limits. Q is therefore constant while the block runs, T, Q and the limits always come from one value of TN, and a change of Q can never break the history window's word sequence.
+
+When RUN is set, the first marker acquires the phase and three accepted markers later the output is enabled. The DAC codes are zero in ACQUIRE and CONFIRM.
 
 TN is 512 to 2,048 samples. The tracked T stays within 8 samples of TN and never exceeds 2,048. A phase correction can still stretch one turn by up to 4 samples, so the turn position counts up to 511 and holds there, and a turn stretched past 512 cycles keeps slot 255 until the next turn start. Bunch numbers therefore stay within 0 to 255.
 
@@ -239,7 +243,7 @@ The equalizer needs the three samples before n, which may belong to other lanes 
    y(n)    = sum over t = 0..3 of c_t * d(n - t)
    code(n) = gate ? sat14((y(n) + 4096) >>> 13) : 0
 
-The taps reach back into the previous slot where n - t lies there, with the current slot's coefficients. The lane keeps the slot words between the interpolator and the equalizer in a buffer of 7 entries, written at ``ctrl_slot`` and read by a copy of it delayed 13 cycles, so that a one-cycle slot at a turn end keeps its exact timing. Seven entries hold while at most one one-cycle slot falls within 13 cycles, which is always so while the tracker is LOCKED. In ACQUIRE and CONFIRM a marker can move the turn start and break this, but the gate is 0 then and the DAC codes are unaffected.
+The taps reach back into the previous slot where n - t lies there, with the current slot's coefficients. The lane keeps the slot words between the interpolator and the equalizer in a buffer of 7 entries, written at ``ctrl_slot`` and read by a copy of it delayed 13 cycles, so that a one-cycle slot at a turn end keeps its exact timing. Seven entries hold while at most one one-cycle slot falls within 13 cycles, which is always so while the tracker is LOCKED. In ACQUIRE and CONFIRM a marker can move the turn start and break this, but the gate is 0 then and the DAC codes are unaffected. A new T from TURN_NOMINAL can put lead turn starts in consecutive cycles, but it is loaded only after RUN has been 0 for 32 cycles, when every word in the buffer is gated.
 
 Delay store
 -----------
@@ -285,16 +289,18 @@ The outcome of a reset in each phase of a ring access:
      - ``core_rst_n`` alone
    * - Request raised, not yet in the core's synchronizer
      - The access is lost. The host sees no completion and repeats it.
-     - The access waits and is performed once after the core reset ends.
+     - The access waits and is performed once after the core reset ends. A table command is dropped instead, as below.
    * - Request in the core's synchronizer, not yet performed
      - The access is performed once. Its read data are not returned.
-     - The access is performed once after the core reset ends, on the reset state.
+     - The access is performed once after the core reset ends, on the reset state. A table command is dropped instead, as below.
    * - Performed, acknowledge not yet seen by the ring
      - Performed once. Read data are not returned.
-     - The core's effect is cleared with the rest of the core, and the access is performed once more after the reset ends, on the reset state. The ring sees one completion.
+     - The core's effect is cleared with the rest of the core, and the access is performed once more after the reset ends, on the reset state. The ring sees one completion. A table command is dropped instead, as below.
    * - Acknowledge seen, request lowered, acknowledge not yet lowered
      - Complete. The node starts no access until the acknowledge is low.
      - Complete.
+
+A table command (TABLE_CMD 1 or 2) is the exception in the ``core_rst_n`` column. The reset has cleared the TABLE_ADDR and staging word that the host set up for it, so an access that the core sees before it has seen the request low after its reset is acknowledged but not performed if it is a table command. No table row, staging word or TABLE_ADDR changes, the ring sees one completion, and a dropped TABLE_CMD 1 sets STATUS.DROPPED. A table write performed before the reset stays in its row.
 
 The ring node accepts no core access while it sees the core in reset (a core-ready flag crosses to ``ring_clk`` through ``scp_sync``). An access accepted in the two ring cycles before the node sees a core reset is performed after the reset ends. Both resets together return the block to its reset state, and the tables keep their contents.
 

@@ -69,6 +69,26 @@ module scp_register_file (
         end
     end
 
+    // Mark an access replayed after a core reset
+    // A request still high when the core leaves reset was raised for the state
+    // before the reset. Until the core has seen the request low, a table
+    // command would use the cleared TABLE_ADDR and staging word, so it is
+    // acknowledged and dropped.
+    reg request_valid;
+    reg replay;
+
+    always @(posedge core_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            request_valid <= 1'b0;
+            replay <= 1'b1;
+        end else begin
+            request_valid <= core_ready;
+            if (request_valid & ~request_synced) begin
+                replay <= 1'b0;
+            end
+        end
+    end
+
     wire perform = request_synced & ~access_acknowledge;
     wire write_strobe = perform & access_write;
     wire read_strobe = perform & ~access_write;
@@ -104,11 +124,12 @@ module scp_register_file (
     // effect, is dropped and flagged, so no table goes active holding words of
     // two loads. These flops drive table pins and take no asynchronous reset.
     wire write_table = write_command & (access_data == 16'd1);
-    wire swap_busy = swap_pending | swap_settling;
+    wire read_table = write_command & (access_data == 16'd2);
+    wire write_blocked = swap_pending | swap_settling | replay;
 
     always @(posedge core_clk) begin
-        table_write <= write_table & ~swap_busy;
-        table_read <= write_command & (access_data == 16'd2);
+        table_write <= write_table & ~write_blocked;
+        table_read <= read_table & ~replay;
     end
 
     // Clear the table registers one edge into a core reset
@@ -258,7 +279,7 @@ module scp_register_file (
             if (clip_event) begin
                 clip <= 1'b1;
             end
-            if (write_table & swap_busy) begin
+            if (write_table & write_blocked) begin
                 write_dropped <= 1'b1;
             end
         end

@@ -87,6 +87,24 @@ module scp_turn_tracker (
         end
     end
 
+    // Count the cycles since RUN cleared
+    // T, Q and the clamp limits load from TURN_NOMINAL only once RUN has been
+    // 0 for 32 cycles. Slot words formed with RUN at 1 are still in the lanes
+    // for about L + 2 cycles, and a new read offset or T would reach them.
+    reg [4:0] stop_count;
+
+    always @(posedge core_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stop_count <= 5'd31;
+        end else if (run) begin
+            stop_count <= 5'd0;
+        end else if (stop_count != 5'd31) begin
+            stop_count <= stop_count + 5'd1;
+        end
+    end
+
+    wire stopped = ~run & (stop_count == 5'd31);
+
     // Decode the marker effect
     wire tracking = (mode == MODE_CONFIRM) || (mode == MODE_LOCKED);
     wire marker_effect = marker_pending & run;
@@ -124,7 +142,7 @@ module scp_turn_tracker (
     always @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
             turn_length <= RESET_LENGTH;
-        end else if (!run) begin
+        end else if (stopped) begin
             turn_length <= {nominal_length, 10'd0};
         end else if (correct) begin
             if (length_low) begin
@@ -226,7 +244,7 @@ module scp_turn_tracker (
 
     scp_clock_gate u_length_gate (
         .clk(core_clk),
-        .enable(lead_start | ~run),
+        .enable(lead_start | stopped),
         .test_enable(scan_en),
         .gated_clk(length_clk)
     );
@@ -236,7 +254,7 @@ module scp_turn_tracker (
             turn_length_latched <= 17'd0;
             length_step <= 17'd0;
             length_residual <= 15'd0;
-        end else if (!run) begin
+        end else if (stopped) begin
             turn_length_latched <= {nominal_length[6:0], 10'd0};
             length_step <= 17'd0;
             length_residual <= {3'd0, nominal_length[1:0], 10'd0};
@@ -252,7 +270,7 @@ module scp_turn_tracker (
 
     scp_clock_gate u_nominal_gate (
         .clk(core_clk),
-        .enable(~run),
+        .enable(stopped),
         .test_enable(scan_en),
         .gated_clk(nominal_clk)
     );
