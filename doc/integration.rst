@@ -621,7 +621,7 @@ Both resets are active low and asserted asynchronously. Each is released inside 
      - 4 ``ring_clk`` cycles and at least 160 ns
      - The ring node, through its own synchronizer
 
-The two resets are independent, and you may release them in either order, since the ring node refuses core accesses until it sees the core out of reset. Send the first turn marker at least 8 cycles after ``core_rst_n`` rises (*SCP interface*, section *Data ports*). What a reset of one domain alone does, also in each phase of a ring access, is given in *SCP interface*, section *Where requests meet*, and the section *Resets* of *SCP specification* that it refers to.
+The two resets are independent, and you may release them in either order, since the ring node refuses core accesses until it sees the core out of reset. Either clock may start after the other. Hold its reset low until its minimum length has passed after the clock's first edge. ``ring_clk`` may stop while no access is in flight. Send the first turn marker at least 8 cycles after ``core_rst_n`` rises (*SCP interface*, section *Data ports*). What a reset of one domain alone does, also in each phase of a ring access, is given in *SCP interface*, section *Where requests meet*, and the section *Resets* of *SCP specification* that it refers to.
 
 Test
 ----

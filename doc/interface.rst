@@ -46,7 +46,7 @@ Top ports
      - in
      - 1
      - north
-     - Register ring clock, 25 MHz (40 ns), asynchronous to ``core_clk``.
+     - Register ring clock, asynchronous to ``core_clk``. 25 MHz only. The ring logic is timed at 40 ns, and the minimum core reset is sized for that period.
    * - ``ring_rst_n``
      - in
      - 1
@@ -91,7 +91,7 @@ Top ports
      - out
      - 28
      - east
-     - Scan chain outputs, numbered as ``scan_in``.
+     - Scan chain outputs, numbered as ``scan_in``. Bits [27:24] are tied low until scan insertion.
 
 Lane ports
 ----------
@@ -196,7 +196,7 @@ Lane ports
 Data ports
 ----------
 
-``adc_sample`` is taken every cycle, with no valid flag. ``dac_code`` lane j in cycle c + 10 + s is code(4c + j) of *SCP specification*, section *Equalizer, gate and output*, where s is the delay setting. A delay write takes effect within 8 cycles, and across the change each code comes from the old or the new setting, skipped or repeated but never corrupted. ``dac_code`` is 0 during a core reset, while RUN is 0, while the tracker is not LOCKED, for bunches whose gate is 0, and for rows of the delay store not written since reset.
+``adc_sample`` is taken every cycle, with no valid flag. ``dac_code`` lane j in cycle c + 10 + s is code(4c + j) of *SCP specification*, section *Equalizer, gate and output*, where s is the delay setting. A delay write takes effect within 8 cycles, and across the change each code comes from the old or the new setting, skipped or repeated but never corrupted. ``dac_code`` is 0 during a core reset, while RUN is 0, while the tracker is not LOCKED, for bunches whose gate is 0, and for rows of the delay store not written since reset. RUN and the tracker mode act through the slot word, so codes of data already in the pipeline still come out, up to 27 + s cycles after the write that clears RUN or after the mode leaves LOCKED.
 
 ``turn_marker`` is taken on its rising edge. A marker level held for several cycles counts once. The first marker after a core reset must come at least 8 cycles after ``core_rst_n`` rises, because the top's logic leaves reset two edges after the port and the tracker's marker pipeline needs two more.
 
@@ -225,9 +225,9 @@ Words with ``ring_in_frame`` at 0 are idle and pass through unchanged, one ``rin
      - 0 from the host
      - ACCEPTED = 1 if the node took a core access from this frame, BUSY = 1 if it was carrying or refusing an access when the header arrived
 
-A node acts on a frame whose header arrives with hop 0 and forwards every other frame with the hop decreased. Address 0xFF is RESULT, a ring-side register: a read returns it at once and starts no access. Any other address is a core register, reached through the handshake. A core access is taken when the crossing is idle, the ring side is out of its reset guard and the core is out of reset, and refused otherwise (ACCEPTED = 0, BUSY = 1). The host reads a core register in two frames: one to start the read, then reads of 0xFF until a status word shows BUSY = 0, when RESULT holds the value.
+A node acts on a frame whose header arrives with hop 0 and forwards every other frame with the hop decreased. Address 0xFF is RESULT, a ring-side register: a read returns it at once and starts no access. RESULT has no reset and is undefined until the first core read completes. Any other address is a core register, reached through the handshake. A core access is taken when the crossing is idle, the ring side is out of its reset guard and the core is out of reset, and refused otherwise (ACCEPTED = 0, BUSY = 1). The host reads a core register in two frames: one to start the read, then reads of 0xFF until a status word shows BUSY = 0, when RESULT holds the value.
 
-A write to 0xFF does nothing and returns ACCEPTED = 0. A frame cut off before its data word starts no access. A frame that is already arriving when the node leaves ring reset is dropped up to its end, because its header was not seen.
+A write to 0xFF does nothing and returns ACCEPTED = 0. A frame cut off before its data word starts no access. A frame cut off after its data word starts its access, and the host gets no status word. The node takes its first word at the third ``ring_clk`` edge after ``ring_rst_n`` rises. A frame whose first word arrives at that edge, or that is already arriving then, is dropped to its end.
 
 The node forwards frames during an access. It carries one access at a time, and accesses are performed in the order in which they were accepted, so a write followed by a read of one register returns the written value.
 
@@ -299,7 +299,7 @@ Registers are 16 bits. Bits not listed read 0 and ignore writes. Addresses 0x10 
      - TABLE_CMD
      - wo
      - 0
-     - Write 1 to copy the staging word into the standby table at TABLE_ADDR, 2 to copy the standby table's word at TABLE_ADDR into the staging word. Either then increments TABLE_ADDR (modulo 256). A write of 1 while a swap is pending is dropped (see *Table loading and swaps*), and a table command in flight at a core reset is not performed. Other values do nothing. Reads 0.
+     - [15:0] command. Write 1 to copy the staging word into the standby table at TABLE_ADDR, 2 to copy the standby table's word at TABLE_ADDR into the staging word. Either then increments TABLE_ADDR (modulo 256). A write of 1 while a swap is pending is dropped (see *Table loading and swaps*), and a table command in flight at a core reset is not performed. Other values, in any bit, do nothing. Reads 0.
    * - 0x0E
      - SCRATCH
      - rw
@@ -314,7 +314,7 @@ Registers are 16 bits. Bits not listed read 0 and ignore writes. Addresses 0x10 
 Table loading and swaps
 -----------------------
 
-You load a coefficient set into the standby table through TABLE_ADDR, TABLE_DATA0 to TABLE_DATA3 and TABLE_CMD, then write CONTROL.SWAP. The swap is acknowledged at once but takes effect at the next lead turn start, up to a turn later, and CONTROL.SWAP and STATUS[3] read 1 until then. The table that is standby while the swap is pending is the one about to become active, so the core protects it:
+You load a coefficient set into the standby table through TABLE_ADDR, TABLE_DATA0 to TABLE_DATA3 and TABLE_CMD, then write CONTROL.SWAP. The swap is acknowledged at once but takes effect at the next lead turn start, up to a turn later, and CONTROL.SWAP and STATUS[3] read 1 until then. In ACQUIRE and CONFIRM, markers that come more often than once a turn of the length in use prevent every lead turn start, and the swap waits until the markers fit the length in use or RUN is cleared. The table that is standby while the swap is pending is the one about to become active, so the core protects it:
 
 - A TABLE_CMD write of 1 performed while a swap is pending, or in the first cycle after the lead turn start that performs the swap, changes neither table. TABLE_ADDR keeps its value and STATUS.DROPPED is set.
 - STATUS.DROPPED stays set until a CONTROL write with CLEAR at 1, or a core reset.

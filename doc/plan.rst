@@ -144,18 +144,18 @@ which is the position of data cycle m in the predicted turn. The marker is accep
 
 The correction is C = e >>> 2 on A and T <- clamp(T + (e >>> 5)), where clamp() limits T to 1024 * (TN - 8) and 1024 * min(TN + 8, 2048), with TN the nominal turn length. The loop's gains of 1/4 on phase and 1/32 on frequency settle within a few turns and average the marker's quantization to whole cycles. A marker that arrives after the data have moved on from its turn start (A far from 4(L + 1) + 2) is a rejected marker.
 
-A missing marker leaves the accumulator running. A marker whose effect falls in a cycle with RUN at 0 is ignored. An accepted or acquiring marker counts as seen for MISSING_COUNT in the update that applies its effect. Acquisition leaves the turn position unchanged, so it restarts at the next lead turn start, and the output is gated until LOCKED in any case. The consecutive-rejection count clears whenever the mode becomes CONFIRM. At each lead turn start in LOCKED mode, MISSING_COUNT increases by one if no marker was accepted since the previous lead turn start. When a lead turn start and a marker's effect fall in one update, the lead turn start is taken first.
+A missing marker leaves the accumulator running. RUN in the cycle of the marker's effect (m + 2) decides whether a marker is taken, and a marker whose effect falls in a cycle with RUN at 0 is ignored. An accepted or acquiring marker counts as seen for MISSING_COUNT in the update that applies its effect. Acquisition leaves the turn position unchanged, so it restarts at the next lead turn start, and the output is gated until LOCKED in any case. The consecutive-rejection count clears whenever the mode becomes CONFIRM. At each lead turn start in LOCKED mode, MISSING_COUNT increases by one if no marker was accepted since the previous lead turn start. No count is made in a cycle with RUN at 0. When a lead turn start and a marker's effect fall in one update, the lead turn start is taken first.
 
 RUN and the nominal length
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In every cycle in which CONTROL.RUN is 0, the tracker sets ACQUIRE with the confirmation and consecutive-rejection counts cleared, and ignores markers. In every cycle in which RUN is 0 and was 0 in the 31 cycles before, it also loads T, T_turn and T_last from 1024 * TN, Q = TN >>> 2 and the clamp limits from TURN_NOMINAL. A core reset leaves the tracker as if RUN had been 0 for 32 cycles. The accumulator keeps running.
+In every cycle in which CONTROL.RUN is 0, the tracker sets ACQUIRE with the confirmation and consecutive-rejection counts cleared, and takes no marker whose effect falls in that cycle. In every cycle in which RUN is 0 and was 0 in the 31 cycles before, it also loads T, T_turn and T_last from 1024 * TN, Q = TN >>> 2 and the clamp limits from TURN_NOMINAL. A core reset leaves the tracker as if RUN had been 0 for 32 cycles. The accumulator keeps running.
 
 In the first 31 cycles with RUN at 0, T, Q and the limits keep the values that the block ran with, and T_turn and T_last still latch at lead turn starts. Slot words formed with RUN at 1 serve data cycles up to X + L, where X is the first cycle with RUN at 0, and their history reads and slot buffer entries are used by cycle X + L + 2, so each of their codes is computed with that T and Q. If RUN is set again within those 31 cycles, the tracker goes on with the same T, Q and limits. Q is therefore constant while the block runs, T, Q and the limits always come from one value of TN, and a change of Q can never break the history window's word sequence.
 
 When RUN is set, the first marker acquires the phase and three accepted markers later the output is enabled. The DAC codes are zero in ACQUIRE and CONFIRM.
 
-TN is 512 to 2,048 samples. The tracked T stays within 8 samples of TN and never exceeds 2,048. A phase correction can still stretch one turn by up to 4 samples, so the turn position counts up to 511 and holds there, and a turn stretched past 512 cycles keeps slot 255 until the next turn start. Bunch numbers therefore stay within 0 to 255.
+TN is 512 to 2,048 samples, and it must be within 5 samples of the true turn length. The loop pulls in a steady turn within about 5 samples of TN. From about 5.5 samples it locks with T still off, falls back to ACQUIRE after four rejections, and repeats until T creeps in. The tracked T stays within 8 samples of TN and never exceeds 2,048. A phase correction can still stretch one turn by up to 4 samples, so the turn position counts up to 511 and holds there, and a turn stretched past 512 cycles keeps slot 255 until the next turn start. Bunch numbers therefore stay within 0 to 255.
 
 Offset and drift
 ~~~~~~~~~~~~~~~~
@@ -166,7 +166,7 @@ At each lead turn start the tracker latches T_last <- T_turn and T_turn <- T. A 
 
    k = sat15( trim(b) - (T_last - 4096 * Q) - (((T_turn - T_last) * b) >>> 8) )
 
-where trim(b) is the table's delay trim of bunch b. A steady turn length, nominal or not, gives the same offset to every bunch, and the residual T - 4Q enters with the sign that points the window one turn back. When the saturation changes k while RUN is 1 and the mode is LOCKED, the sticky STATUS.CLIP bit is set.
+where trim(b) is the table's delay trim of bunch b. A steady turn length, nominal or not, gives the same offset to every bunch, and the residual T - 4Q enters with the sign that points the window one turn back. When the saturation changes k while RUN is 1 and the mode is LOCKED, the sticky STATUS.CLIP bit is set. For the slot whose first data cycle is c, CLIP is set in the update from cycle c - 11 to c - 10, while the word is on ``coef_word``.
 
 Coefficient tables and broadcast
 --------------------------------
@@ -300,9 +300,11 @@ The outcome of a reset in each phase of a ring access:
      - Complete. The node starts no access until the acknowledge is low.
      - Complete.
 
+An acknowledge that has reached the ring side's synchronizer counts as seen, so a core reset at that moment completes the access without a replay. A ring reset in mid-access leaves the access lost or performed once, and the host sees no completion either way. Before you repeat a TABLE_CMD or a CONTROL write with SWAP after a ring reset, read TABLE_ADDR or STATUS, since the access may have been performed.
+
 A table command (TABLE_CMD 1 or 2) is the exception in the ``core_rst_n`` column. The reset has cleared the TABLE_ADDR and staging word that the host set up for it, so an access that the core sees before it has seen the request low after its reset is acknowledged but not performed if it is a table command. No table row, staging word or TABLE_ADDR changes, the ring sees one completion, and a dropped TABLE_CMD 1 sets STATUS.DROPPED. A table write performed before the reset stays in its row.
 
-The ring node accepts no core access while it sees the core in reset (a core-ready flag crosses to ``ring_clk`` through ``scp_sync``). An access accepted in the two ring cycles before the node sees a core reset is performed after the reset ends. Both resets together return the block to its reset state, and the tables keep their contents.
+The ring node accepts no core access while it sees the core in reset (a core-ready flag crosses to ``ring_clk`` through ``scp_sync``). An access accepted in the two ring cycles before the node sees a core reset is performed after the reset ends, or dropped if it is a table command. Both resets together return the block to its reset state, and the tables keep their contents.
 
 Table pins at a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -18,18 +18,12 @@ Where the specification leaves a detail open, the model takes the reading below.
 
    * - Detail
      - Reading in the model
-   * - Nominal length in the clamp of T
-     - The value loaded while RUN was 0, the same as for T and Q, because a TURN_NOMINAL write while RUN is 1 is used only from the next cycle in which RUN is 0.
-   * - RUN for a marker
-     - RUN in the cycle of the marker's effect (m + 2). The bench never sets or clears RUN within a few cycles of a marker.
    * - Marker acceptance and MISSING_COUNT
      - A marker counts as accepted in the update that applies its effect. An acquiring marker also counts.
    * - Turn position at acquisition
      - Unchanged. It restarts at the next lead turn start. The output is gated until LOCKED, so this cannot be seen at the ports.
    * - Consecutive rejections after a return to ACQUIRE
      - Cleared when the mode becomes CONFIRM. The bench never rejects a marker in LOCKED before one has been accepted there.
-   * - A frame that is arriving when the node leaves ring reset
-     - Dropped as a whole. A frame whose header the node did not see must not be acted on, so a partial frame fails the run.
    * - Minimum length of ``ring_rst_n``
      - The specification asks for 4 ring cycles and at least 160 ns, because 4 ring cycles with the refill of the acknowledge synchronizer clear the handshake only while they outlast the core side's reaction of up to four core cycles. The sweeps at 40 ns test exactly that minimum. The extra sweeps at 5.3 ns use 4 ring cycles, shorter than the minimum, and pass. With ``ring_clk`` at 2.3 ns or less, a request still in the core's synchronizer is acknowledged after the ring side has started the next access, which then completes without being performed (at 1.1 ns it is performed with the old data). The fast sweeps therefore use 5.3 ns, and the stale acknowledge of D2 cannot be reached there.
    * - ``ring_out_data`` during a ring reset
