@@ -405,6 +405,7 @@ global_route -end_incremental
 # read the clock wires against the rails as 149 spacing errors and routed
 # clock nets again (run route-10).
 set held_shapes 0
+set held_patches 0
 array set held_guides {}
 foreach {net wire} $held {
   if { [$net getWire] != "NULL" } {
@@ -433,6 +434,29 @@ foreach {net wire} $held {
       incr held_shapes
     }
   }
+
+  # Copy the wire's patches as well. The path iterator skips the RECT patches
+  # that the router adds for minimum area, and on the top of run route-16 a
+  # signal was routed 0.17 um from one, a spacing error once the clock wire
+  # came back. A patch is written as a path of its own: PATH, X, Y, RECT.
+  for { set index 0 } { $index < [$wire length] } { incr index } {
+    if { ([$wire getOpcode $index] & 0x1f) != 14 } {
+      continue
+    }
+    set opcodes [lmap offset {3 2 1} { expr { [$wire getOpcode [expr { $index - $offset }]] & 0x1f } }]
+    if { $opcodes != {0 4 5} } {
+      error "ECO: clock net [$net getName] has a patch after opcodes $opcodes, not after a path's first point"
+    }
+    set layer [odb::dbTechLayer_getTechLayer [[ord::get_db] getTech] [$wire getData [expr { $index - 3 }]]]
+    set x [$wire getData [expr { $index - 2 }]]
+    set y [$wire getData [expr { $index - 1 }]]
+    lassign [lmap offset {0 1 2 3} { $wire getData [expr { $index + $offset }] }] left bottom right top
+    odb::dbSBox_create $special $layer [expr { $x + $left }] [expr { $y + $bottom }] \
+      [expr { $x + $right }] [expr { $y + $top }] COREWIRE
+    incr held_shapes
+    incr held_patches
+  }
+
   set held_guides([$net getName]) {}
   foreach guide [$net getGuides] {
     lappend held_guides([$net getName]) [list [$guide getLayer] [$guide getViaLayer] \
@@ -454,7 +478,7 @@ foreach {net wire} $held {
   $net setSigType POWER
   $net setSpecial
 }
-puts "ECO: [expr { [llength $held] / 2 }] clock nets held with $held_shapes shapes while routing"
+puts "ECO: [expr { [llength $held] / 2 }] clock nets held with $held_shapes shapes, $held_patches of them patches, while routing"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
   -or_seed $::env(OR_SEED)]
