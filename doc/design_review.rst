@@ -86,7 +86,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - T drifting across a multiple of four steps Q while running, so one word enters the window twice or is skipped.
      - serious
      - Q is loaded from the nominal length, together with T and its limits, only once RUN has been 0 for 32 cycles, when no slot word formed with RUN at 1 is left in the lanes. k carries T - 4Q within its range, and T stays within 8 samples of nominal.
-     - bench run ``workload`` (T moves while Q is fixed)
+     - bench runs ``workload`` (T moves while Q is fixed) and ``fractional_turn`` (RUN cleared with a new TN written, and set again within 32 cycles)
    * - S4
      - A core reset ends at an arbitrary point of the turn. Every marker is then 800 samples from its prediction and is rejected forever, so bunch 0's coefficients are applied 100 slots away.
      - serious

@@ -41,6 +41,7 @@ Crossing timing
 A ring access reaches the core in a cycle that the testbench cannot know. Each configuration change is therefore made where the exact cycle cannot be seen at the ports, and it is applied to the model when the access completes:
 
 - RUN is set while the markers are held off, so the tracker stays in ACQUIRE until the first marker that follows.
+- Where the codes depend on the cycle in which RUN clears, the bench sends the CONTROL write from a ring edge whose request reaches the core at least 0.5 ns from a ``core_clk`` edge, and gives it to the model for the cycle in which the core performs it. It takes that cycle from the node's timing (the request rises two ring edges after the header, and the core performs the access at its third edge after that), which *SCP interface* does not state, so a node with other timing fails these cases.
 - A swap while RUN is 0 is polled through STATUS until both the design and the model have swapped.
 - Registers that the tracker changes are read, and swaps requested, only where no lead turn start or marker effect falls within the access.
 - Across a DELAY write each code may come from the old or the new setting, until 12 cycles after the access completes.
@@ -69,13 +70,13 @@ Each run is one entry of the bench's plusargs list, and ``+period_ns`` sets the 
      - T = 2,042 samples (turns of 510 and 511 cycles, a one-cycle last slot) with markers 3 cycles long. A missing marker, an early marker 100 cycles ahead, and a marker phase jump of 803 samples, after which the tracker must reject four markers, acquire, keep the output at zero through CONFIRM and lock again. REJECT_COUNT, MISSING_COUNT, STATUS and CLEAR are read through the ring. Then RUN is cleared during a turn of zero input, TN is set to 2,048 and the markers come every 2,052 samples. T clamps at 2,048 samples, and every accepted marker's positive error stretches a turn to 513 cycles, in which slot 255 must keep bunch 255's word for its third cycle. Bunch 255 has other taps and trim than bunch 0, so a position that wraps to bunch 0 fails the comparison. The run prints the locked 513-cycle turns and the codes compared in their held cycles, and it fails with fewer than six such turns or with no nonzero code there.
      - R2, S4, D1, D7
    * - ``fractional_turn``
-     - T = 2,002.6 samples against a nominal 2,001 (T - 4Q = 2.6), four coherent lines up to about 10 MHz, unit equalizer. Besides the bit-exact comparison, the rms of the DAC codes over three converged turns must stay below 2% of the input rms.
-     - R3, S1, S2
+     - T = 2,002.6 samples against a nominal 2,001 (T - 4Q = 2.6), four coherent lines up to about 10 MHz, unit equalizer. Besides the bit-exact comparison, the rms of the DAC codes over three converged turns must stay below 2% of the input rms. Then RUN is cleared in traffic three times, each in a known cycle, with noise input, unit taps, trim 0 and every gate 1. First the block locks at TN = 1,024, TN = 2,048 is written and RUN is cleared, so the codes still in the pipeline need the old read offset. Next it locks at TN = 2,048, TN = 512 is written, and RUN is cleared more than 1,024 samples into a turn, which must give lead turn starts in consecutive cycles once T is loaded. Each of these requires a nonzero code from a data cycle at least L - 2 cycles after the one in which RUN clears, so that the codes formed with RUN at 1 are really compared. Last, RUN is cleared and set again 15 cycles later with TN = 2,030 written, and the tracker must lock again on markers at 2,048 samples with T, STATUS and the turn fraction as the model gives them.
+     - R3, S1, S2, S3
    * - ``ring_reset``
      - ``ring_rst_n`` at 4 ring cycles, first alone in locked traffic, then started at 44 points 10 ns apart across a TABLE_CMD or SCRATCH write and across a read at 40 ns. The two sweeps are repeated at 40 points 5.8 ns apart with ``ring_clk`` at 5.3 ns. Each write is performed once or lost, never twice and never with cleared data, and CONTROL and the data path are untouched. After each reset an access is sent in the first ring cycle. A reset in the middle of a 12-word frame for another node must stop the frame at once, and no later word of it may leave the node.
      - R5, D2 (in part)
    * - ``core_reset``
-     - ``core_rst_n`` at 16 cycles, first alone in locked traffic. A reset of 160 cycles follows, in which a write, a read and a TABLE_CMD sent from the third ``ring_clk`` edge on must come back with ACCEPTED = 0 and BUSY = 1, and a read of RESULT with BUSY = 0. Then 17 resets of 16 cycles start 15 to 175 ns before the header of a SCRATCH write. A header at the third ring edge of the reset or later, while ``core_rst_n`` is low, must be refused, and a write accepted before that must be performed once, after the reset. Resets are then started at 44 points 10 ns apart across a write and a read. TABLE_ADDR shows that no access ran twice. A read returns the value from before the reset or the reset value. DAC codes must stay zero until the tracker locks again from table 0. Last, 24 resets fall at random points of a cycle 110 to 160 ns after the header of a standby write or read, while slot reads of the active table run. Each written row must hold the old or the new word and each read row the old one. The whole standby table is then read back, the block runs from the active table, swaps to the other one and runs from it, and the table that was active during the resets is read back.
+     - ``core_rst_n`` at 16 cycles, first alone in locked traffic. A reset of 160 cycles follows, in which a write, a read and a TABLE_CMD sent from the third ``ring_clk`` edge on must come back with ACCEPTED = 0 and BUSY = 1, and a read of RESULT with BUSY = 0. Then 17 resets of 16 cycles start 15 to 175 ns before the header of a SCRATCH write. A header at the third ring edge of the reset or later, while ``core_rst_n`` is low, must be refused, and a write accepted before that must be performed once, after the reset. Resets are then started at 44 points 10 ns apart across a write and a read. TABLE_ADDR shows that no access ran twice. A read returns the value from before the reset or the reset value. DAC codes must stay zero until the tracker locks again from table 0. A TABLE_CMD 1 to row 165 is then met by a reset 7.5 ns after the ring edge of its data word, and again after the core has performed it. Row 0 of the other table must keep its word, TABLE_ADDR and the staging word must read 0 and STATUS.DROPPED must be set, and row 165 must hold the new word only in the second case. Last, 24 resets fall at random points of a cycle 110 to 160 ns after the header of a standby write or read, while slot reads of the active table run. Each written row must hold the old or the new word, each read row the old one and row 0 its word, a dropped write must set STATUS.DROPPED, and TABLE_ADDR and the staging word must read 0. The whole standby table is then read back, the block runs from the active table, swaps to the other one and runs from it, and the table that was active during the resets is read back.
      - R5, S4, S5, D3
    * - ``trim_range``
      - Trims at +16 - 2^-10 and -16 samples with markers jittered by a cycle, so that T - 4Q changes sign. The clipped offsets are compared bit-exactly, STATUS.CLIP must be 0 before, 1 after, and 0 after CLEAR.

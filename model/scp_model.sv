@@ -20,6 +20,7 @@ module scp_model #(
 
     // Core registers
     bit run;
+    bit run_before;
     bit swap_pending;
     bit active_table;
     bit clip;
@@ -42,6 +43,7 @@ module scp_model #(
     longint turn_previous;
     int words_per_turn;
     int nominal_in_use;
+    int stopped_cycles;
     int mode;
     int confirm_count;
     int rejections_in_row;
@@ -60,6 +62,7 @@ module scp_model #(
     int slot_offset [SLOTS];
     int slot_taps [SLOTS][4];
     int slot_bunch [SLOTS];
+    int slot_words [SLOTS];
     bit current_gate;
     int current_offset;
     int current_taps [4];
@@ -171,6 +174,7 @@ module scp_model #(
     // Reset values of the core
     function automatic void reset_core();
         run = 0;
+        run_before = 0;
         swap_pending = 0;
         active_table = 0;
         clip = 0;
@@ -189,6 +193,7 @@ module scp_model #(
         turn_previous = turn_length;
         words_per_turn = 512;
         nominal_in_use = 2048;
+        stopped_cycles = 31;
         mode = ACQUIRE;
         confirm_count = 0;
         rejections_in_row = 0;
@@ -210,6 +215,7 @@ module scp_model #(
             slot_held[s] = 0;
             slot_offset[s] = 0;
             slot_bunch[s] = 0;
+            slot_words[s] = 512;
             for (int t = 0; t < 4; t++)
                 slot_taps[s][t] = 0;
         end
@@ -355,17 +361,19 @@ module scp_model #(
         slot_held[slot] = position_held;
         slot_offset[slot] = current_offset;
         slot_bunch[slot] = current_bunch;
+        slot_words[slot] = words_per_turn;
         for (int t = 0; t < 4; t++)
             slot_taps[slot][t] = current_taps[t];
     endfunction
 
-    // Tracked length stays within 8 samples of the nominal length loaded while RUN was 0
+    // Tracked length stays within 8 samples of the nominal length last loaded
     function automatic longint clamp_length(longint length);
         return clamp(length, 1024 * longint'(nominal_in_use - 8),
                      1024 * longint'((nominal_in_use + 8 < 2048) ? nominal_in_use + 8 : 2048));
     endfunction
 
     // Tracker update from cycle u to u + 1
+    // run_before is RUN in cycle u, and run is RUN in cycle u + 1, which the slot word formed in this update takes.
     function automatic void track();
         longint correction;
         longint next_phase;
@@ -373,7 +381,7 @@ module scp_model #(
         bit effect;
         bit lead_start;
         correction = 0;
-        effect = marker_pending && run;
+        effect = marker_pending && run_before;
         if (effect && mode != ACQUIRE && marker_in_range)
             correction = marker_error >>> 2;
         next_phase = phase + 4096 - correction;
@@ -407,7 +415,7 @@ module scp_model #(
             lead_position = lead_position + 1;
         end else begin
             position_held = 1;
-            if (run && mode == LOCKED)
+            if (run_before && mode == LOCKED)
                 held_cycles++;
         end
 
@@ -468,17 +476,27 @@ module scp_model #(
         phase = next_phase;
         turn_length = next_length;
 
-        // Nominal length while RUN is 0
-        if (!run) begin
+        // Acquire while RUN is 0
+        if (!run_before) begin
+            mode = ACQUIRE;
+            confirm_count = 0;
+            rejections_in_row = 0;
+        end
+
+        // Load the nominal length once RUN has been 0 for 32 cycles
+        // Slot words formed with RUN at 1 are still on their way to the DAC for about L cycles, and they must keep
+        // the T and Q that they were formed with.
+        if (!run_before && stopped_cycles == 31) begin
             turn_length = 1024 * longint'(turn_nominal);
             turn_current = turn_length;
             turn_previous = turn_length;
             words_per_turn = turn_nominal >>> 2;
             nominal_in_use = turn_nominal;
-            mode = ACQUIRE;
-            confirm_count = 0;
-            rejections_in_row = 0;
         end
+        if (run_before)
+            stopped_cycles = 0;
+        else if (stopped_cycles < 31)
+            stopped_cycles++;
     endfunction
 
     // Difference, equalizer and gate of data cycle u
@@ -498,7 +516,7 @@ module scp_model #(
         fraction = slot_offset[slot] & 1023;
         for (int j = 0; j < 4; j++)
             sample_history[int'((4 * data_cycle + j) % HISTORY)] = sign_extend(longint'(adc_sample[12 * j +: 12]), 12);
-        base = 4 * (data_cycle - words_per_turn) + HISTORY;
+        base = 4 * (data_cycle - slot_words[slot]) + HISTORY;
         for (int j = 0; j < 4; j++) begin
             sum = 0;
             for (int i = 0; i < INTERP_TAPS; i++) begin
@@ -538,6 +556,7 @@ module scp_model #(
             compute_codes(cycle);
             track();
             form_slot();
+            run_before = run;
             cycle = cycle + 1;
             dac_code = codes_at(cycle, delay);
         end

@@ -597,15 +597,75 @@ module scp_tb;
     endtask
 
     task automatic start_run();
-        longint limit;
         markers_on = 0;
         write_register(CONTROL, RUN);
         enable_markers();
+        wait_lock();
+    endtask
+
+    task automatic wait_lock();
+        longint limit;
         limit = model.cycle + 8 * int'(model.turn_length / 4096) + 200;
         while (model.mode != LOCKED && model.cycle < limit)
             @(negedge core_clk);
         require(model.mode == LOCKED, "the tracker did not lock within eight turns");
         note($sformatf("tracker locked, T = %0.3f samples", real'(model.turn_length) / 1024.0));
+    endtask
+
+    // Write CONTROL.RUN and give it to the model for the exact cycle in which the core performs it
+    // The node raises the request two ring edges after the header, and the core performs the access at its third
+    // edge after the request rises, behind the two-flop synchronizer. The model takes the new value before that
+    // edge. The header is sent from a ring edge whose request lands at least 0.5 ns from a core edge, so that the
+    // cycle does not depend on event order.
+    longint perform_cycle = 0;
+    int perform_position = 0;
+
+    task automatic set_run_timed(bit value);
+        logic [15:0] ignored;
+        longint first;
+        real request_time;
+        push_clear_of_core(header_of(1, 0, CONTROL), 16'(value), first, request_time);
+
+        // Apply it to the model between the core's second and third edges
+        #(request_time - $realtime);
+        repeat (2) @(posedge core_clk);
+        @(negedge core_clk);
+        model.reg_write(CONTROL, 16'(value));
+        perform_cycle = model.cycle + 1;
+        perform_position = model.lead_position;
+
+        wait (ring_done > first + 2);
+        require(ring_flags(first) == 3'b111 && ring_answer(first, 2) == 16'h0001,
+                $sformatf("timed RUN write not accepted (flags %b, status %h)", ring_flags(first),
+                          ring_answer(first, 2)));
+        poll_result(ignored);
+    endtask
+
+    // Send a frame whose request rises clear of the core edges, and return when its header is on the ring
+    task automatic push_clear_of_core(logic [15:0] header, logic [15:0] data, output longint first,
+                                      output real request_time);
+        real header_time;
+        real phase;
+
+        // Pick the ring edge
+        @(negedge ring_clk);
+        #(ring_period / 4);
+        forever begin
+            header_time = $realtime - ring_period / 4 + ring_period;
+            request_time = header_time + 2.5 * ring_period;
+            phase = request_time - core_rise_time;
+            phase = phase - core_period * $floor(phase / core_period);
+            if (phase > 0.5 && phase < core_period - 0.5)
+                break;
+            @(negedge ring_clk);
+            #(ring_period / 4);
+        end
+        require(ring_queue.size() == 0, "ring traffic left over before a timed frame");
+        first = ring_push(header, data, 16'h0000);
+        wait (ring_sent > first);
+        require(ring_time_log[int'(first % 256)] - header_time < 0.01
+                    && ring_time_log[int'(first % 256)] - header_time > -0.01,
+                "a timed frame left at another ring edge than planned");
     endtask
 
     task automatic set_delay(int setting);
@@ -950,6 +1010,7 @@ module scp_tb;
     // Fractional turn: T = 2,002.6 samples against a nominal 2,001
     task automatic test_fractional_turn();
         real ratio;
+        int starts;
         set_lines(2002.6, 0.0);
         add_line(1, 450.0);
         add_line(4, 350.0);
@@ -973,6 +1034,95 @@ module scp_tb;
         note($sformatf("residual of the coherent lines %0.4f of the input (rms), T tracked %0.3f",
                        ratio, real'(model.turn_length) / 1024.0));
         require(ratio < 0.02, $sformatf("coherent lines leave a residual of %0.4f", ratio));
+
+        // Clear RUN in traffic, with codes compared to the last one formed while running
+        set_run_timed(0);
+        markers_on = 0;
+        signal_kind = SIGNAL_NOISE;
+        noise_amplitude = 1500.0;
+        wait_cycles(3 * LEAD);
+
+        // New read offset after RUN clears
+        stop_after_lock(1024, 2048, -1);
+
+        // New turn length below half the phase, which gives lead turn starts in consecutive cycles
+        starts = model.turns_of[1];
+        stop_after_lock(2048, 512, 400);
+        require(perform_position > 256, $sformatf("RUN cleared at lead position %0d, not past 1024 samples",
+                                                  perform_position));
+        require(model.turns_of[1] - starts >= 2, "no lead turn starts in consecutive cycles after RUN cleared");
+
+        restart_within_window(2048, 2030);
+    endtask
+
+    // Lock at one nominal length, write the next, and clear RUN at a chosen lead position
+    task automatic stop_after_lock(int nominal, int next_nominal, int position);
+        longint last_nonzero;
+        int starts;
+        note($sformatf("RUN cleared at a nominal length of %0d with %0d written", nominal, next_nominal));
+        marker_period = real'(nominal);
+        write_register(TURN_NOMINAL, 16'(nominal));
+        wait_cycles(2 * LEAD);
+        start_run();
+        wait_turns(2);
+        wait_quiet(100);
+        check_register(STATUS, "locked before RUN clears");
+        write_register(TURN_NOMINAL, 16'(next_nominal));
+        if (position >= 0)
+            while (model.lead_position != position)
+                @(negedge core_clk);
+        set_run_timed(0);
+        starts = model.lead_starts;
+        markers_on = 0;
+
+        // Find the last code formed while running
+        wait_cycles(3 * LEAD + 40);
+        last_nonzero = -1;
+        for (longint c = perform_cycle - 8; c < perform_cycle + 3 * LEAD; c++)
+            for (int j = 0; j < 4; j++)
+                if (model.code_at(c + 10, 0, j) != 0)
+                    last_nonzero = c;
+        note($sformatf("RUN 0 from cycle %0d at lead position %0d, last nonzero code of data cycle %0d, %0d lead turn starts after",
+                       perform_cycle, perform_position, last_nonzero, model.lead_starts - starts));
+        require(last_nonzero >= perform_cycle + LEAD - 2,
+                $sformatf("the last code formed with RUN at 1 is from data cycle %0d, RUN cleared in %0d",
+                          last_nonzero, perform_cycle));
+        check_register(TURN_LENGTH, "nominal length loaded after RUN cleared");
+    endtask
+
+    // RUN set again within 31 cycles, which keeps T, Q and the clamp limits
+    task automatic restart_within_window(int nominal, int next_nominal);
+        longint stopped;
+        note($sformatf("RUN cleared and set again at a nominal length of %0d with %0d written", nominal,
+                       next_nominal));
+        marker_period = real'(nominal);
+        write_register(TURN_NOMINAL, 16'(nominal));
+        wait_cycles(2 * LEAD);
+        start_run();
+        wait_turns(2);
+        wait_quiet(100);
+        write_register(TURN_NOMINAL, 16'(next_nominal));
+        markers_on = 0;
+        set_run_timed(0);
+        stopped = perform_cycle;
+        set_run_timed(1);
+        note($sformatf("RUN 0 for %0d cycles", perform_cycle - stopped));
+        require(perform_cycle - stopped < 32, $sformatf("RUN was 0 for %0d cycles", perform_cycle - stopped));
+
+        // Lock again with markers at the old length
+        enable_markers();
+        wait_lock();
+        wait_turns(2);
+        wait_quiet(200);
+        check_register(STATUS, "locked again after a short stop");
+        check_register(TURN_LENGTH, "turn length after a short stop");
+        check_register(TURN_FRACTION, "turn fraction after a short stop");
+
+        // Stop for good
+        set_run_timed(0);
+        markers_on = 0;
+        wait_cycles(3 * LEAD);
+        check_register(TURN_LENGTH, "nominal length loaded after RUN cleared");
     endtask
 
     // Ring reset in each cycle of a ring write and a ring read
@@ -1312,10 +1462,10 @@ module scp_tb;
         real delay;
         int address;
         int kept;
-        int repeated;
+        int dropped;
         note($sformatf("%0d core resets at random points of a cycle in table accesses", steps));
         kept = 0;
-        repeated = 0;
+        dropped = 0;
         for (int step = 0; step < steps; step++) begin
             command = step % 2 == 0 ? 16'd1 : 16'd2;
             address = random_range(1, bunch_count(512) - 1);
@@ -1332,16 +1482,16 @@ module scp_tb;
             note($sformatf("core reset %0.3f ns after a core_clk rising edge, in TABLE_CMD %0d to row %0d",
                            reset_phase, command, address));
             wait (ring_done > first + 2);
-            wait_cycles(8);
+            require(ring_flags(first) == 3'b111 && ring_answer(first, 2) == 16'h0001,
+                    $sformatf("TABLE_CMD %0d before a core reset not accepted (status %h)", command,
+                              ring_answer(first, 2)));
+            poll_result(value);
 
-            // A command acknowledged after the reset is performed again on the reset state
-            read_register(TABLE_ADDR, value);
-            require(value <= 1, $sformatf("TABLE_ADDR %0d after a core reset in a table command", value));
-            if (value == 1) begin
-                repeated++;
-                if (command == 1)
-                    model.coef_table[!model.active_table][0] = 64'd0;
-            end
+            // A command still requested after the reset is acknowledged but not performed
+            check_register(TABLE_ADDR, "TABLE_ADDR after a core reset in a table command");
+            for (int part = 0; part < 4; part++)
+                check_register(TABLE_DATA0 + part, "staging word after a core reset in a table command");
+            read_register(STATUS, value);
 
             // Check that the row holds the old word, or the new one after a write
             read_standby(address, found);
@@ -1352,11 +1502,97 @@ module scp_tb;
                 require(found === previous_word, $sformatf("standby row %0d holds %h after a core reset in TABLE_CMD %0d, expected %h%s",
                                                     address, found, command, previous_word,
                                                     command == 1 ? " or the written word" : ""));
+                if (command == 1) begin
+                    dropped++;
+                    require(value[5], $sformatf("TABLE_CMD 1 to row %0d dropped after a core reset left DROPPED clear",
+                                                address));
+                end
             end
+            if (command == 2)
+                require(!value[5], "a TABLE_CMD 2 around a core reset set DROPPED");
+            model.write_dropped = value[5];
+            check_register(STATUS, "STATUS after a core reset in a table command");
+            read_standby(0, found);
+            require(found === model.coef_table[!model.active_table][0],
+                    $sformatf("standby row 0 holds %h after a core reset in TABLE_CMD %0d to row %0d, expected %h",
+                              found, command, address, model.coef_table[!model.active_table][0]));
         end
-        note($sformatf("core resets in table commands: %0d writes kept, %0d commands repeated after the reset",
-                       kept, repeated));
+        note($sformatf("core resets in table commands: %0d writes kept, %0d dropped after the reset", kept, dropped));
         require(kept > 0, "no standby write survived the resets");
+        require(dropped > 0, "no standby write was still requested after a reset");
+    endtask
+
+    // Check the table registers after a core reset that met a TABLE_CMD write
+    task automatic check_after_replay(string what);
+        logic [63:0] found;
+        check_register(TABLE_ADDR, what);
+        for (int part = 0; part < 4; part++)
+            check_register(TABLE_DATA0 + part, what);
+        check_register(STATUS, what);
+        read_standby(0, found);
+        require(found === model.coef_table[1][0], $sformatf("%s: row 0 of table 1 holds %h, expected %h", what, found,
+                                                            model.coef_table[1][0]));
+    endtask
+
+    // TABLE_CMD writes whose request is still high when a core reset ends
+    // Table 1 is active when the write is sent and standby after the reset, so a write replayed on the cleared
+    // TABLE_ADDR and staging word would land in its row 0.
+    task automatic table_command_replay();
+        logic [63:0] word;
+        logic [63:0] found;
+        logic [15:0] value;
+        longint first;
+        real request_time;
+        word = 64'h9A5C_0F0F_1234_0ABC;
+        if (model.active_table == 0)
+            swap_idle();
+        require(model.coef_table[1][0] != 0, "row 0 of table 1 holds no known word");
+
+        // Reset before the request reaches the core
+        note("core reset 7.5 ns after the ring edge that takes the data word of a TABLE_CMD write");
+        write_register(TABLE_ADDR, 16'd165);
+        for (int part = 0; part < 4; part++)
+            write_register(TABLE_DATA0 + part, word[16 * part +: 16]);
+        first = ring_push(header_of(1, 0, TABLE_CMD), 16'd1, 16'h0000);
+        wait (ring_sent > first + 1);
+        #(ring_time_log[int'((first + 1) % 256)] + ring_period / 2 + 7.5 - $realtime);
+        reset_core_after(0.0, 16);
+        wait (ring_done > first + 2);
+        require(ring_flags(first) == 3'b111 && ring_answer(first, 2) == 16'h0001,
+                $sformatf("TABLE_CMD sent before the core reset not accepted (status %h)", ring_answer(first, 2)));
+        poll_result(value);
+        model.write_dropped = 1;
+        check_after_replay("TABLE_CMD whose request met a core reset");
+
+        // Reset after the row is written, before the ring samples the acknowledge
+        swap_idle();
+        note("core reset after the core performed a TABLE_CMD write, before the ring saw the acknowledge");
+        write_register(TABLE_ADDR, 16'd165);
+        for (int part = 0; part < 4; part++)
+            write_register(TABLE_DATA0 + part, word[16 * part +: 16]);
+        push_clear_of_core(header_of(1, 0, TABLE_CMD), 16'd1, first, request_time);
+
+        // Drop the reset 2 ns after the edge that writes the row, the fourth after the request rises
+        #(request_time - $realtime);
+        repeat (4) @(posedge core_clk);
+        #(2.0);
+        require($realtime < request_time + ring_period - 1.0, "the core reset falls after the ring samples the acknowledge");
+        reset_core_after(0.0, 16);
+        wait (ring_done > first + 2);
+        require(ring_flags(first) == 3'b111 && ring_answer(first, 2) == 16'h0001,
+                $sformatf("TABLE_CMD performed before the core reset not accepted (status %h)", ring_answer(first, 2)));
+        poll_result(value);
+        model.write_dropped = 1;
+        model.coef_table[0][165] = word;
+        check_after_replay("TABLE_CMD performed before a core reset");
+
+        // Read the written row with table 0 on standby
+        swap_idle();
+        read_standby(165, found);
+        require(found === word, $sformatf("row 165 of table 0 holds %h after a write performed before a core reset, written %h",
+                                          found, word));
+        swap_idle();
+        write_register(CONTROL, CLEAR);
     endtask
 
     // Core reset in each cycle of a ring write and a ring read
@@ -1370,6 +1606,8 @@ module scp_tb;
         int performed_after;
         int performed_before;
         int refused;
+        bit written_before;
+        string outcome;
         set_lines(512.3, 30.0);
         add_line(3, 400.0);
         add_line(17, 300.0);
@@ -1379,6 +1617,7 @@ module scp_tb;
         for (int b = 0; b < 256; b++)
             table_image[b] = coef_word(random_range(600, 1000), random_range(-200, 200), 0, 0,
                                        random_range(-4000, 4000), 1);
+        table_image[0] = 64'h8005_0040_0300_2001;
         load_standby(bunch_count(512));
         swap_idle();
         for (int b = 0; b < 256; b++)
@@ -1398,6 +1637,7 @@ module scp_tb;
         check_register(TURN_NOMINAL, "TURN_NOMINAL after a core reset");
         core_reset_refusals();
         core_reset_header_sweep();
+        table_command_replay();
         write_register(TURN_NOMINAL, 16'd512);
         start_run();
         wait_turns(2);
@@ -1407,6 +1647,7 @@ module scp_tb;
         performed_after = 0;
         performed_before = 0;
         refused = 0;
+        written_before = 0;
         for (int step = 0; step < sweep_steps; step++) begin
             address = 10 + step;
             if (step % 2 == 0) begin
@@ -1431,25 +1672,31 @@ module scp_tb;
                 continue;
             end
             if (step % 2 == 0) begin
-                read_register(TABLE_ADDR, value);
-                require(value <= 1, $sformatf("TABLE_CMD at core reset offset %0.1f ns: TABLE_ADDR %0d, expected 0 or 1",
-                                              step * sweep_step, value));
-                note($sformatf("core reset at %0.0f ns into TABLE_CMD: TABLE_ADDR %0d", step * sweep_step, value));
-                if (value == 1) begin
-                    performed_after++;
-                    model.coef_table[1][0] = 64'd0;
-                end else begin
-                    performed_before++;
-                end
+                check_register(TABLE_ADDR, $sformatf("TABLE_ADDR after a core reset at %0.0f ns into TABLE_CMD",
+                                                     step * sweep_step));
+                read_register(STATUS, value);
 
                 // Find whether the write reached its row before the reset
+                // A write still requested after the reset is acknowledged without a write and sets DROPPED.
                 read_standby(address, word);
-                if (word === {48'd0, 16'hC000 + 16'(step)})
+                outcome = word === {48'd0, 16'hC000 + 16'(step)} ? "written" : "unchanged";
+                note($sformatf("core reset at %0.0f ns into TABLE_CMD: row %0d %s, DROPPED %0d", step * sweep_step,
+                               address, outcome, value[5]));
+                if (word === {48'd0, 16'hC000 + 16'(step)}) begin
+                    performed_before++;
+                    written_before = 1;
                     model.coef_table[1][address] = word;
-                else
-                    require(value == 1 && word === model.coef_table[1][address],
+                end else begin
+                    performed_after++;
+                    require(word === model.coef_table[1][address],
                             $sformatf("TABLE_CMD at core reset offset %0.1f ns: row %0d holds %h", step * sweep_step,
                                       address, word));
+                    require(value[5], $sformatf("TABLE_CMD at core reset offset %0.1f ns dropped with DROPPED clear",
+                                                step * sweep_step));
+                    require(!written_before, $sformatf("TABLE_CMD at core reset offset %0.1f ns dropped after a reset at an earlier offset kept one",
+                                                       step * sweep_step));
+                end
+                model.write_dropped = value[5];
             end else begin
                 read_register(SCRATCH, value);
                 require(value == 0 || value == 16'hB001 + 16'(step << 2),
@@ -1463,7 +1710,7 @@ module scp_tb;
             end
             check_register(CONTROL, "CONTROL after a core reset in a write");
         end
-        note($sformatf("core reset in a write: %0d performed after the reset, %0d before, %0d refused",
+        note($sformatf("core reset in a write: %0d acknowledged after the reset, %0d performed before, %0d refused",
                        performed_after, performed_before, refused));
         require(performed_after > 0 && performed_before > 0, "the sweep did not cover both ends of the handshake");
 
