@@ -140,13 +140,13 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - F1
      - The ``eco`` stage takes the clock nets' non-default rules off while it routes. In release 1.0 it routed parts of five clock nets again, among them ``clknet_0_core_clk`` and ``clknet_0_u_turn_tracker/nominal_clk``, whose new parts run at the default spacing, with 10.5 fF and 9.0 fF of coupling where they had 0.0 and 0.2 fF.
      - minor
-     - The stage holds every clock net's wires as fixed special wiring while it routes, with their rules on, and keeps every cell on a clock net at its master and place. On route-12's routed top it routed 98 nets again to no marker, and all 336 clock nets kept their wires (route-14). ``make check-clock-wires`` compares every clock net's wires, vias and rule before and after the stage, and fails on release 1.0's top.
-     - ``make check-clock-wires`` on both levels in ``make signoff`` (signoff-06 and signoff-07, release 1.1: 446 and 331 clock nets unchanged), and its bad case
+     - The stage holds every clock net's wires, minimum-area patches included, as fixed special wiring while it routes, with their rules on, and keeps every cell on a clock net at its master and place. Without the patches it routed a signal 0.17 um from one on the first top of release 1.2 (route-16). On route-12's routed top it routed 98 nets again to no marker, and all 336 clock nets kept their wires (route-14). ``make check-clock-wires`` compares every clock net's wires, vias and rule before and after the stage, and fails on release 1.0's top.
+     - ``make check-clock-wires`` on both levels in ``make signoff`` (signoff-08, release 1.2: 446 and 343 clock nets unchanged), sign-off's routing check, and the bad case of ``make check-clock-wires``
    * - F2
      - The routed top of release 1.0 holds 192 buffers whose input comes from a buffer that drives nothing else (119 signal and 73 clock buffers at global routing). Setup repair makes most of them: while it lets the slack fall for up to 50 passes, it buffers the same side branch once more in each pass, and a later pass that gains keeps them all.
      - minor
      - After each setup repair the flow takes out every such buffer and repairs setup again by sizing, pin swaps and cloning alone. Clock tree buffers are counted apart.
-     - ``make buffer-chains`` on both routed levels in ``make signoff``: no unneeded buffer in series in signoff-06 and signoff-07 (release 1.1), where release 1.0's top had 84
+     - ``make buffer-chains`` on both routed levels in ``make signoff``: no unneeded buffer in series in signoff-06, signoff-07 and signoff-08 (releases 1.1 and 1.2), where release 1.0's top had 84
    * - F3
      - The flow's SDC leaves ``test_mode`` free, so the reset bypass is timed at the functional period and carries buffers that neither sign-off mode needs. With the clock tree of route-11 those paths ended the top's global routing at -1.046 ns.
      - minor
@@ -156,7 +156,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A stricter reading of the antenna rule, which credits a diode only where one sits on the net, flags two gates of ``u_register_file/table_address[3]`` in release 1.0's top at a cumulative ratio of 201.9 against 200.
      - minor
      - The flow repairs antennas after global and after detailed routing with a margin of 10% below each limit, and puts a diode beside each SRAM input before global routing, since the stricter deck flagged a store's address pin on a lane of the new flow (257.0) that OpenROAD's reading passed.
-     - sign-off's antenna check. The stricter deck found no marker on the lane (route-13, signoff-06, signoff-07), but two nets on the top of signoff-06 and of signoff-07 (release 1.1), at 201.2 and 247.9, which stay open (README, *Open items*).
+     - sign-off's antenna check. The stricter deck found no marker on the lane (route-13, signoff-06, signoff-07, signoff-08). On the top it found two nets in release 1.1, at 201.2 and 247.9, and one in release 1.2 (signoff-08), at 201.9, which stays open (README, *Open items*).
    * - F5
      - Neither level has spare cells, so a fix after tape-out would need every mask.
      - minor

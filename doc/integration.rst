@@ -3,7 +3,7 @@ SCP integration notes
 
 ``scp_top`` is the hardened SCP block in IHP SG13G2. It holds the four lane partitions, the two coefficient tables and the top's own logic. The top's signal wires run on Metal2 to Metal5 and its supply on TopMetal1 and TopMetal2. You place it in the chip as one hard macro. What it does at its ports is given in *SCP interface*, and its function, floorplan and clocking in *SCP specification*.
 
-Release 1.0 of the block is commit 20b29d5, whose two IHP levels gave SIGNOFF PASS in run signoff-05, the clean ``make signoff`` of that commit, and passed the release bars on the same build. Release 1.1 is commit 1b5bb28, whose two IHP levels gave SIGNOFF PASS in run signoff-07, the clean ``make signoff`` of that commit, and passed the release bars on the same build. The figures in these notes come from run signoff-07, and the points that stay open are given at the end. Every table but the spare cells' is printed by ``scripts/integration_figures``, which reads the build folder and repeats the clock measurements in sta, so the tables can be refreshed after another run.
+Release 1.0 of the block is commit 20b29d5, whose two IHP levels gave SIGNOFF PASS in run signoff-05, the clean ``make signoff`` of that commit, and passed the release bars on the same build. Release 1.1 is commit 1b5bb28, whose two IHP levels gave SIGNOFF PASS in run signoff-07, the clean ``make signoff`` of that commit, and passed the release bars on the same build. Release 1.2 is commit 1c3a14f, with the same for run signoff-08. It changes the top's RTL, so its top is a new layout, and its lane equals release 1.1's. The figures in these notes come from run signoff-08, and the points that stay open are given at the end. Every table but the spare cells' is printed by ``scripts/integration_figures``, which reads the build folder and repeats the clock measurements in sta, so the tables can be refreshed after another run.
 
 Hand-off set
 ------------
@@ -32,7 +32,7 @@ The constraints by mode are also kept as sources in ``constraints/``, and the re
 
 A chip that places the lanes itself uses the lane's own set, which ``make views LEVEL=scp_lane`` writes to ``build/scp_lane/views`` with the same files for ``scp_lane``. That set is optional, except for two files: the top's netlist leaves ``scp_lane`` undefined, so a gate-level simulation, an LVS netlist or a flat timing run of the top also needs ``scp_lane.v`` and the lane's SPEF.
 
-``make check-views LEVEL=scp_top`` holds the set together before you take it. It checks that the LEF, the three Liberty corners and the netlist name the same ports with the same directions and bus ranges, that the LEF's size is the routed die, and that the GDS holds exactly one top cell, ``scp_top``. It passed on the views of both levels in run signoff-07.
+``make check-views LEVEL=scp_top`` holds the set together before you take it. It checks that the LEF, the three Liberty corners and the netlist name the same ports with the same directions and bus ranges, that the LEF's size is the routed die, and that the GDS holds exactly one top cell, ``scp_top``. It passed on the views of both levels in run signoff-08.
 
 Outline and pins
 ----------------
@@ -217,13 +217,13 @@ The top's own signal wires run on Metal2 to Metal5. You can route nothing over t
    * - Metal1
      - 0
    * - Metal2
-     - 112,481
+     - 113,330
    * - Metal3
-     - 475,828
+     - 478,457
    * - Metal4
-     - 71,591
+     - 69,100
    * - Metal5
-     - 384,411
+     - 386,406
    * - TopMetal1
      - 0
    * - TopMetal2
@@ -264,7 +264,7 @@ The block has one supply, ``VDD`` and ``VSS``. Both are pins on horizontal TopMe
 
 No layer lies above TopMetal2, so your grid can reach the straps only at their ends. Join every strap at both ends, on the west and the east edge, with a TopMetal2 extension of the strap's own width across the edge to your grid outside the outline.
 
-The specification's static IR-drop limit is 3% per rail for the two levels together, shared as 1.5% for the lane and 1.5% for the top, because their drops add. Sign-off measured the drop below at the workload's power in run signoff-07 (118 mW at the typical corner), with each net fed over the whole length of every TopMetal2 strap. It therefore holds where your grid keeps the straps at the supply along their length.
+The specification's static IR-drop limit is 3% per rail for the two levels together, shared as 1.5% for the lane and 1.5% for the top, because their drops add. Sign-off measured the drop below at the workload's power in run signoff-08 (118 mW at the typical corner), with each net fed over the whole length of every TopMetal2 strap. It therefore holds where your grid keeps the straps at the supply along their length.
 
 .. list-table:: Static IR drop
    :header-rows: 1
@@ -286,22 +286,22 @@ The specification's static IR-drop limit is 3% per rail for the two levels toget
      - 1.5%
    * - scp_top
      - VDD
-     - 0.068%
-     - 0.815 mV
+     - 0.090%
+     - 1.09 mV
      - 1.5%
    * - scp_top
      - VSS
-     - 0.061%
-     - 0.736 mV
+     - 0.057%
+     - 0.685 mV
      - 1.5%
    * - both levels
      - VDD
-     - 0.127%
+     - 0.150%
      - 
      - 3%
    * - both levels
      - VSS
-     - 0.098%
+     - 0.093%
      - 
      - 3%
 
@@ -328,7 +328,7 @@ Your own TopMetal2 lines fall under the rule where they are wider than 5 um. Suc
 Clocks
 ------
 
-``core_clk`` enters at the centre of the south edge (x = 1,478.88 um) and runs up the middle channel to the north strip, where it branches to the four lanes, the strip's registers and the tables. ``ring_clk`` enters in the east part of the north edge (x = 2,295.36 um) and clocks only the ring node. Sign-off and flat timing drive each clock pin with an ``sg13g2_buf_4``, and the insertion delays below are measured from the pin, with the 5% derate on early and late arrivals. The mean is the average over the pins of the midpoint between early and late. The figures were measured in sta on the netlists of the top and the four lanes with their parasitics, one corner a session, on the layouts of run signoff-07.
+``core_clk`` enters at the centre of the south edge (x = 1,478.88 um) and runs up the middle channel to the north strip, where it branches to the four lanes, the strip's registers and the tables. ``ring_clk`` enters in the east part of the north edge (x = 2,295.36 um) and clocks only the ring node. Sign-off and flat timing drive each clock pin with an ``sg13g2_buf_4``, and the insertion delays below are measured from the pin, with the 5% derate on early and late arrivals. The mean is the average over the pins of the midpoint between early and late. The figures were measured in sta on the netlists of the top and the four lanes with their parasitics, one corner a session, on the layouts of run signoff-08.
 
 .. list-table:: Clock insertion delay from the clock pin
    :header-rows: 1
@@ -341,78 +341,78 @@ Clocks
      - Mean (ns)
    * - ``core_clk``, every register
      - slow
-     - 7522
-     - 1.582
-     - 2.684
-     - 2.412
+     - 7529
+     - 1.620
+     - 3.054
+     - 2.534
    * - ``core_clk``, the top's own
      - slow
-     - 770
-     - 1.909
-     - 2.684
-     - 2.420
+     - 777
+     - 1.899
+     - 3.054
+     - 2.634
    * - ``core_clk``, the lanes'
      - slow
      - 6752
-     - 1.582
-     - 2.653
-     - 2.411
+     - 1.620
+     - 2.872
+     - 2.522
    * - ``ring_clk``, every register
      - slow
      - 73
-     - 0.722
-     - 0.865
-     - 0.788
+     - 0.806
+     - 0.939
+     - 0.870
    * - ``core_clk``, every register
      - typ
-     - 7522
-     - 1.017
-     - 1.695
-     - 1.524
+     - 7529
+     - 1.047
+     - 1.930
+     - 1.605
    * - ``core_clk``, the top's own
      - typ
-     - 770
-     - 1.207
-     - 1.695
-     - 1.527
+     - 777
+     - 1.193
+     - 1.930
+     - 1.662
    * - ``core_clk``, the lanes'
      - typ
      - 6752
-     - 1.017
-     - 1.665
-     - 1.524
+     - 1.047
+     - 1.805
+     - 1.598
    * - ``ring_clk``, every register
      - typ
      - 73
-     - 0.458
-     - 0.553
-     - 0.502
+     - 0.511
+     - 0.600
+     - 0.555
    * - ``core_clk``, every register
      - fast
-     - 7522
-     - 0.697
-     - 1.159
-     - 1.033
+     - 7529
+     - 0.714
+     - 1.317
+     - 1.091
    * - ``core_clk``, the top's own
      - fast
-     - 770
-     - 0.829
-     - 1.155
-     - 1.039
+     - 777
+     - 0.814
+     - 1.317
+     - 1.133
    * - ``core_clk``, the lanes'
      - fast
      - 6752
-     - 0.697
-     - 1.159
-     - 1.032
+     - 0.714
+     - 1.239
+     - 1.086
    * - ``ring_clk``, every register
      - fast
      - 73
-     - 0.312
-     - 0.372
-     - 0.339
+     - 0.351
+     - 0.405
+     - 0.378
 
-Sign-off of run signoff-07 timed both modes at the three corners, with each lane as its timing model:
+Sign-off of run signoff-08 timed both modes at the three corners, with each lane as its timing model:
 
 .. list-table:: Sign-off slack of the top
    :header-rows: 1
@@ -423,28 +423,28 @@ Sign-off of run signoff-07 timed both modes at the three corners, with each lane
      - Hold (ns)
    * - func
      - slow
-     - +0.202
-     - +0.245
+     - +0.176
+     - +0.169
    * - func
      - typ
-     - +1.474
-     - +0.145
+     - +1.354
+     - +0.103
    * - func
      - fast
-     - +1.906
-     - +0.088
+     - +1.827
+     - +0.040
    * - shift
      - slow
-     - +2.105
-     - +0.245
+     - +2.545
+     - +0.169
    * - shift
      - typ
-     - +4.809
-     - +0.145
+     - +5.005
+     - +0.103
    * - shift
      - fast
-     - +6.293
-     - +0.088
+     - +6.431
+     - +0.040
 
 Converter port
 ~~~~~~~~~~~~~~
@@ -466,59 +466,59 @@ The block leaves 65% of the period outside it in each direction: an input delay 
    * - ``adc_sample`` capture
      - slow
      - 48
-     - 2.419
-     - 2.176
-     - 2.517
-     - 0.341
-     - +0.007
-     - -0.001
+     - 2.529
+     - 2.216
+     - 2.726
+     - 0.510
+     - -0.004
+     - -0.105
    * - ``dac_code`` launch
      - slow
      - 56
-     - 2.463
-     - 2.391
-     - 2.518
-     - 0.126
-     - +0.051
-     - +0.043
+     - 2.573
+     - 2.431
+     - 2.726
+     - 0.295
+     - +0.040
+     - -0.061
    * - ``adc_sample`` capture
      - typ
      - 48
-     - 1.534
-     - 1.393
-     - 1.583
+     - 1.608
+     - 1.425
+     - 1.717
+     - 0.292
+     - +0.003
+     - -0.054
+   * - ``dac_code`` launch
+     - typ
+     - 56
+     - 1.645
+     - 1.576
+     - 1.719
+     - 0.143
+     - +0.040
+     - -0.017
+   * - ``adc_sample`` capture
+     - fast
+     - 48
+     - 1.099
+     - 0.974
+     - 1.163
      - 0.190
-     - +0.009
-     - +0.007
-   * - ``dac_code`` launch
-     - typ
-     - 56
-     - 1.570
-     - 1.545
-     - 1.585
-     - 0.040
-     - +0.046
-     - +0.044
-   * - ``adc_sample`` capture
-     - fast
-     - 48
-     - 1.045
-     - 0.957
-     - 1.087
-     - 0.130
-     - +0.012
-     - +0.006
+     - +0.008
+     - -0.034
    * - ``dac_code`` launch
      - fast
      - 56
-     - 1.076
-     - 1.055
-     - 1.104
-     - 0.049
-     - +0.043
-     - +0.037
+     - 1.130
+     - 1.072
+     - 1.180
+     - 0.108
+     - +0.039
+     - -0.003
 
-Flat timing of run signoff-07 meets the budgets with +0.630 ns of setup slack on ``adc_sample`` and +1.921 ns on ``dac_code`` at the slow corner, and at least +0.134 ns of hold slack on both at the fast corner.
+Flat timing of run signoff-08 meets the budgets with +0.540 ns of setup slack on ``adc_sample`` and +1.830 ns on ``dac_code`` at the slow corner, and at least +0.165 ns of hold slack on both at the fast corner.
 
 The Liberty views hold no clock uncertainty and no on-chip-variation derate, because ``write_timing_model`` leaves both out, so your chip-level timing must add them. The table compares the slow corner's Liberty with flat timing on the worst bit of each lane. For an input the figure is the setup time at the port against the capture edge at the ``core_clk`` pin, without the uncertainty. For an output it is the clock-to-output delay at the 10 fF load of the constraints. The Liberty's slack puts its arc into the same budget, with the reference arrival and the 0.26 ns uncertainty of the flat path.
 
@@ -536,69 +536,69 @@ The Liberty views hold no clock uncertainty and no on-chip-variation derate, bec
    * - u_lane0
      - ``adc_sample[10]`` fall
      - setup at the port
-     - -0.448
-     - -0.308
-     - +0.630
-     - +0.490
-     - -0.140
+     - -0.485
+     - -0.335
+     - +0.540
+     - +0.389
+     - -0.151
    * - u_lane0
      - ``dac_code[3]`` rise
      - clock to output
-     - 3.239
-     - 2.713
-     - +2.012
-     - +2.538
-     - +0.526
+     - 3.281
+     - 2.740
+     - +2.098
+     - +2.639
+     - +0.541
    * - u_lane1
      - ``adc_sample[22]`` fall
      - setup at the port
-     - -0.530
-     - -0.451
-     - +0.712
-     - +0.633
-     - -0.079
+     - -0.543
+     - -0.463
+     - +0.597
+     - +0.517
+     - -0.080
    * - u_lane1
      - ``dac_code[17]`` rise
      - clock to output
-     - 3.326
-     - 2.853
-     - +1.925
-     - +2.398
-     - +0.473
+     - 3.342
+     - 2.865
+     - +2.037
+     - +2.514
+     - +0.477
    * - u_lane2
      - ``adc_sample[34]`` fall
      - setup at the port
-     - -0.531
-     - -0.453
-     - +0.713
-     - +0.635
+     - -0.730
+     - -0.652
+     - +0.784
+     - +0.706
      - -0.078
    * - u_lane2
      - ``dac_code[31]`` rise
      - clock to output
-     - 3.330
-     - 2.855
-     - +1.921
-     - +2.396
-     - +0.475
+     - 3.549
+     - 3.054
+     - +1.830
+     - +2.325
+     - +0.495
    * - u_lane3
      - ``adc_sample[46]`` fall
      - setup at the port
-     - -0.484
-     - -0.338
-     - +0.666
-     - +0.520
-     - -0.146
+     - -0.656
+     - -0.514
+     - +0.710
+     - +0.568
+     - -0.142
    * - u_lane3
      - ``dac_code[45]`` rise
      - clock to output
-     - 3.280
-     - 2.742
-     - +1.971
-     - +2.509
-     - +0.538
+     - 3.469
+     - 2.919
+     - +1.910
+     - +2.460
+     - +0.550
 
-The Liberty gives ``dac_code`` a clock-to-output 0.47 to 0.54 ns shorter than flat timing, and ``adc_sample`` a setup time 0.08 to 0.15 ns longer. Both differences fit a shorter clock path to the lanes' flops in the Liberty. The views now read the SPEF with its capacitance scaled to the corner, as flat timing does, but they are written with no drive on the clock pin, while flat timing drives it with ``sg13g2_buf_4``, and ``write_timing_model`` leaves out the clock uncertainty and the derates. The share of each cause has not been measured. When you time the converter interface with the Liberty at the slow corner, add 0.54 ns to the ``dac_code`` clock-to-output, or use the flat figures above.
+The Liberty gives ``dac_code`` a clock-to-output 0.48 to 0.55 ns shorter than flat timing, and ``adc_sample`` a setup time 0.08 to 0.15 ns longer. Both differences fit a shorter clock path to the lanes' flops in the Liberty. The views now read the SPEF with its capacitance scaled to the corner, as flat timing does, but they are written with no drive on the clock pin, while flat timing drives it with ``sg13g2_buf_4``, and ``write_timing_model`` leaves out the clock uncertainty and the derates. The share of each cause has not been measured. When you time the converter interface with the Liberty at the slow corner, add 0.55 ns to the ``dac_code`` clock-to-output, or use the flat figures above.
 
 Resets
 ------
@@ -626,7 +626,7 @@ The two resets are independent, and you may release them in either order, since 
 Test
 ----
 
-The block has full scan with 28 chains, split by clock domain. ``scan_in`` and ``scan_out`` bits [6j+5:6j] carry lane j's six chains, bits [26:24] the top's ``core_clk`` chains and bit 27 its ``ring_clk`` chain. The longest chain has 281 flops, so a full load takes 281 shift cycles (11.24 us at 25 MHz). The scan shift simulation of run signoff-07 shifted every chain of the routed top, 28 chains and 7,559 flops in all, and passed.
+The block has full scan with 28 chains, split by clock domain. ``scan_in`` and ``scan_out`` bits [6j+5:6j] carry lane j's six chains, bits [26:24] the top's ``core_clk`` chains and bit 27 its ``ring_clk`` chain. The longest chain has 281 flops, so a full load takes 281 shift cycles (11.24 us at 25 MHz). The scan shift simulation of run signoff-08 shifted every chain of the routed top, 28 chains and 7,566 flops in all, and passed.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -644,7 +644,7 @@ The block has full scan with 28 chains, split by clock domain. ``scan_in`` and `
    * - scp_top
      - core_clk
      - 3
-     - 254 and 255
+     - 257
      - scan_in[24], scan_in[25], scan_in[26]
    * - scp_top
      - ring_clk
@@ -671,16 +671,16 @@ The block has full scan with 28 chains, split by clock domain. ``scan_in`` and `
      - both 40 ns (25 MHz)
      - 40% of 40 ns in and out
 
-Both budgets are taken against the mean clock arrival, as for the other ports. ``scan_en`` also opens every clock gate, and ``test_mode`` bypasses every reset synchronizer, in the top and in each lane. A reset pin therefore clears the chains directly in test mode, so you must assert the resets only before shifting. In the shift mode sign-off of run signoff-07 gave +2.105 ns of setup slack at the slow corner and +0.088 ns of hold slack at the fast corner.
+Both budgets are taken against the mean clock arrival, as for the other ports. ``scan_en`` also opens every clock gate, and ``test_mode`` bypasses every reset synchronizer, in the top and in each lane. A reset pin therefore clears the chains directly in test mode, so you must assert the resets only before shifting. In the shift mode sign-off of run signoff-08 gave +2.545 ns of setup slack at the slow corner and +0.040 ns of hold slack at the fast corner.
 
 Spare cells
 -----------
 
 Both levels hold spare cells for a fix in the metal layers alone. Each cluster holds 13 cells: two ``sg13g2_dfrbpq_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_inv_1``, one ``sg13g2_mux2_1``, one ``sg13g2_buf_2``, two ``sg13g2_tielo`` and one ``sg13g2_tiehi``. Every input is tied to its level of least leakage, NOR and inverter inputs high and all others low, and no output is on a net. A spare flop has its clock, data and reset tied low, so it sits in reset with Q at 0 and loads no clock net. It is not on a scan chain. The cells and their tie nets are marked dont_touch, and their instance names begin with the cluster's name.
 
-The lane holds 15 clusters (195 cells, about 1% of its cells) and the top's strip 7 (91 cells), spread over the units by their cell counts. In run signoff-07 the lane's 195 cells leak 30.2 nW and the top's 91 cells 14.1 nW at the typical corner, and they draw no other power. ``make spare-cells LEVEL=...`` prints the clusters of a level's final database with each cell. The positions below are the mean of each cluster's cell centres, from the die's lower-left corner, on the final databases of both levels in run signoff-07, where they stand where they stood in signoff-06. Another build can place the spares a few microns away, so take the positions from ``make spare-cells`` on the build you receive.
+The lane holds 15 clusters (195 cells, about 1% of its cells) and the top's strip 7 (91 cells), spread over the units by their cell counts. In run signoff-08 the lane's 195 cells leak 30.2 nW and the top's 91 cells 14.1 nW at the typical corner, and they draw no other power. ``make spare-cells LEVEL=...`` prints the clusters of a level's final database with each cell. The positions below are the mean of each cluster's cell centres, from the die's lower-left corner, on the final databases of both levels in run signoff-08. The lane's stand where they stood in releases 1.1 and 1.2, and four of the top's moved with its new placement. Another build can place the spares a few microns away, so take the positions from ``make spare-cells`` on the build you receive.
 
-.. list-table:: Lane spare clusters (signoff-07, final database)
+.. list-table:: Lane spare clusters (signoff-08, final database)
    :header-rows: 1
 
    * - Cluster
@@ -748,7 +748,7 @@ The lane holds 15 clusters (195 cells, about 1% of its cells) and the top's stri
      - 140.2
      - 539.2
 
-.. list-table:: Top spare clusters (signoff-07, final database)
+.. list-table:: Top spare clusters (signoff-08, final database)
    :header-rows: 1
 
    * - Cluster
@@ -765,20 +765,20 @@ The lane holds 15 clusters (195 cells, about 1% of its cells) and the top's stri
      - 1224.3
    * - ``spare_exchange_2``
      - exchange
-     - 2380.3
-     - 1224.0
+     - 2380.6
+     - 1223.7
    * - ``spare_turn_tracker_0``
      - turn tracker
-     - 1620.6
-     - 1303.7
+     - 1459.5
+     - 1223.1
    * - ``spare_coefficient_control_0``
      - coefficient control
-     - 1946.2
-     - 1227.8
+     - 1862.5
+     - 1301.3
    * - ``spare_register_file_0``
      - register file
-     - 1821.5
-     - 1301.6
+     - 1866.1
+     - 1338.8
    * - ``spare_ring_node_0``
      - ring node
      - 2339.9
@@ -789,12 +789,12 @@ Kit remapping and sky130 reference
 
 *Kit remapping* lists every SRAM macro and clock cell that the RTL reaches through a wrapper, in both kits, with the macro sizes from the kits' LEF. ``make kit`` writes the table again, together with the wrappers in ``rtl/kit/ihp`` and ``rtl/kit/sky130``, from the installed kits.
 
-The sky130 reference netlists are synthesized only, from the same RTL with the sky130 wrappers. ``make sky130 LEVEL=scp_lane`` and ``make sky130 LEVEL=scp_top`` write ``build/scp_lane_sky130/synth.v`` and ``build/scp_top_sky130/synth.v``, and the top's netlist instantiates ``scp_lane`` without defining it. Both passed every run of the block testbench in run signoff-07.
+The sky130 reference netlists are synthesized only, from the same RTL with the sky130 wrappers. ``make sky130 LEVEL=scp_lane`` and ``make sky130 LEVEL=scp_top`` write ``build/scp_lane_sky130/synth.v`` and ``build/scp_top_sky130/synth.v``, and the top's netlist instantiates ``scp_lane`` without defining it. Both passed every run of the block testbench in run signoff-08.
 
 Open items
 ----------
 
-In run signoff-07 both levels' sign-off reports pass with nothing open, and so do the runs with the release bars on the same build. Every other step of that ``make signoff`` passed, among them flat timing, the scan shift simulation and the checks of the views, the spare cells and the clock wires.
+In run signoff-08 both levels' sign-off reports pass with nothing open, and so do the runs with the release bars on the same build. Every other step of that ``make signoff`` passed, among them flat timing, the scan shift simulation and the checks of the views, the spare cells and the clock wires.
 
 ``signoff/pending`` lists only the sky130 reference's rows, since that reference is synthesized only.
 
@@ -802,8 +802,8 @@ These points of the hand-off set also remain open:
 
 - The Liberty views declare ``VDD`` and ``VSS`` as plain input pins, not as supply pins, so your tools must be told to treat them as supply.
 - The IR-drop figures hold for straps kept at the supply along their length, and the drop along a strap fed at its ends is the estimate above.
-- A stricter copy of the kit's antenna deck, which credits a diode only where one sits on the net, flags two nets in the top's GDS of runs signoff-06 and signoff-07 alike. On ``table_staging[27]`` it marks the two gates of the delay cell ``hold1705`` at a cumulative ratio of 201.2 against 200. On ``difference_word[63]`` it marks two gates inside ``u_lane2``, behind the lane's pin ``difference_in[63]``, at 247.9 (228.2 from Metal4 alone). That net carries two diodes of the top, but the stricter deck does not count them at the Metal4 stage. The lane's GDS alone has no marker under that deck, and sign-off's antenna check passes on both levels. If your chip's deck is the stricter one, expect markers at these four gates.
+- A stricter copy of the kit's antenna deck, which credits a diode only where one sits on the net, flags one net in the top's GDS of run signoff-08: on ``core_ready`` it marks the two gates of the delay cell ``u_register_file/hold1617`` at a cumulative ratio of 201.9 against 200, of it 196.7 from Metal3. The lane's GDS has no marker under that deck, and sign-off's antenna check passes on both levels. If your chip's deck is the stricter one, expect markers at these two gates.
 
-In release 1.0 the routed repair rerouted parts of two clock nets at the default spacing, although they carry a double-spacing rule. This does not apply to release 1.1, whose eco stage holds every clock wire while it routes. ``make check-clock-wires``, which compares each clock net's wires before and after the eco stage, passed on both levels in runs signoff-06 and signoff-07, for 446 clock nets of the lane and 331 of the top.
+In release 1.0 the routed repair rerouted parts of two clock nets at the default spacing, although they carry a double-spacing rule. This does not apply to releases 1.1 and 1.2, whose eco stage holds every clock wire while it routes, with the clock nets' minimum-area patches since release 1.2. ``make check-clock-wires``, which compares each clock net's wires before and after the eco stage, passed on both levels in run signoff-08, for 446 clock nets of the lane and 343 of the top.
 
 The README's section *Open items* lists the project's other open points: the sky130 reference's layout rows, the surviving mutants, the accepted finding D6, and the limits of the flow's constraints, of the timing views and of the table pin check.

@@ -316,7 +316,26 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - 0
      - 0 (KLayout), lane none and top two nets of the stricter antenna deck
      - 840,503 and 4,318,961
-
-Records: synth-01.rst, place-01.rst, place-02.rst, sky130-01.rst, route-01.rst, route-02.rst, signoff-01.rst, route-03.rst, route-04.rst, route-05.rst, signoff-02.rst, route-06.rst, route-07.rst, route-08.rst, signoff-03.rst, route-09.rst, route-10.rst, signoff-04.rst, signoff-05.rst, power-01.rst, route-11.rst, route-12.rst, route-13.rst, route-14.rst, signoff-06.rst, route-15.rst, signoff-07.rst.
+   * - route-16
+     - 47627e6, from an empty build, then 93cc457's ``eco`` stage
+     - ``scp_lane``, ``scp_top``
+     - both levels to GDS with the RUN and replay mends, the top's sign-off without function checks: ``routing`` failed on one Metal2 spacing error that the ``eco`` stage made next to a clock patch it did not hold; passed once the stage held the patches
+     - top +0.176 (flow's)
+     - 0
+     - top +0.040 (flow's)
+     - 0
+     - top 1 sign-off spacing error, then none
+     - 840,503 and 4,318,961
+   * - signoff-08
+     - 1c3a14f, clean ``make signoff`` from an empty build
+     - ``scp_lane``, ``scp_top``
+     - every level to sign-off: SIGNOFF PASS on both levels (26.42 mW and 118.30 mW), every own check passed, ``--release`` passed on both levels; release 1.2
+     - lane +0.186, top +0.176
+     - 0
+     - lane +0.074, top +0.040
+     - 0
+     - 0 (KLayout), lane none and top one net of the stricter antenna deck
+     - 840,503 and 4,318,961
+Records: synth-01.rst, place-01.rst, place-02.rst, sky130-01.rst, route-01.rst, route-02.rst, signoff-01.rst, route-03.rst, route-04.rst, route-05.rst, signoff-02.rst, route-06.rst, route-07.rst, route-08.rst, signoff-03.rst, route-09.rst, route-10.rst, signoff-04.rst, signoff-05.rst, power-01.rst, route-11.rst, route-12.rst, route-13.rst, route-14.rst, signoff-06.rst, route-15.rst, signoff-07.rst, route-16.rst, signoff-08.rst.
 
 Timing from route-03 on is sign-off's, with the capacitance of the slow and fast RC corners, except where the table says the flow's. Hold is the worst of the slow and fast corners.

@@ -20,16 +20,16 @@ scp_top,bench_latency_cycles,10
 scp_top,bench_power_from_ns,129478
 scp_top,bench_power_to_ns,155478
 scp_top,bench_samples_per_cycle,4
-scp_top,cell_area_um2,127360
+scp_top,cell_area_um2,128443
 scp_top,core_area_um2,4.31896e+06
 scp_top,die_area_um2,4.38625e+06
-scp_top,excepted_endpoints,2214
+scp_top,excepted_endpoints,2202
 scp_top,exceptions,10
-scp_top,hold_slack_ns,0.088397
+scp_top,hold_slack_ns,0.039837
 scp_top,max_delays_ns,8.51
 scp_top,period_ns,8.51
-scp_top,power_mw,118.088
-scp_top,setup_slack_ns,0.201873
-scp_top,synth_cells,4464
-scp_top,timed_endpoints,6992
-scp_top,wire_length_um,1.04431e+06
+scp_top,power_mw,118.299
+scp_top,setup_slack_ns,0.17619
+scp_top,synth_cells,4428
+scp_top,timed_endpoints,7021
+scp_top,wire_length_um,1.04729e+06
